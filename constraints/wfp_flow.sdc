@@ -55,4 +55,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
   # as before the tree, for the test clocks that the roots now carry
   set_max_delay 40.0 -from [get_ports {spi_cs_n spi_mosi dig_data[*]}] -to $core_family
+
+  # in mbist the bus is timed against core_clk, and the scan inputs of the chain heads on it then
+  # need hold delay that the dig_clk view does not ask for (r11: -2.482 ns)
+  set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports {dig_data[*]}]
 }

@@ -18,7 +18,8 @@ FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),flow/pad.tcl flow/macros.tcl flow
 PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl flow/unbuffer.tcl flow/route_layers.tcl)
 CTS_KEY := $(call stage_key,$(PLACE_KEY),flow/config_cts.mk flow/clock_trunk.tcl flow/cts_post.tcl)
 ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/config_route.mk flow/grt_pre.tcl flow/route_filler.tcl)
-FINAL_KEY := $(call stage_key,$(ROUTE_KEY),flow/flow.mk flow/activ_fill.py)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco.tcl)
+FINAL_KEY := $(call stage_key,$(ECO_KEY),flow/flow.mk flow/activ_fill.py)
 
 .PHONY: synth floorplan place cts route final views eco place-timing place-image place-early \
   check-floorplan check-floorplan-bad
@@ -28,6 +29,7 @@ floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 place: $(STAMPS)/place-$(PLACE_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
+eco: $(STAMPS)/eco-$(ECO_KEY)
 final: $(STAMPS)/final-$(FINAL_KEY)
 
 $(STAMPS)/synth-$(SYNTH_KEY):
@@ -60,9 +62,18 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
 	$(STAGE_TIMING) RUN_LOG_NAME_STEM=5_timing REPORT_STAGE=5_route
 	touch $@
 
+# repair after routing, on extracted wires; the ECO starts from the route stage's own database, so
+# that it can run again, and its result becomes the routed database that the last stage reads
+$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(STAGE_TIMING) RUN_LOG_NAME_STEM=5_4_timing REPORT_STAGE=5_4_eco
+	touch $@
+
 # metal fill, the final database and reports, then the GDS with the kit's seal ring; the flow fills
 # no Activ or GatPoly, which the GDS gets in its top cell, clear of every cell
-$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	$(ORFS) do-finish
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
@@ -72,10 +83,6 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	  -rd output=$(FLOW_RESULTS)/6_final.gds
 	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_PNG=$(FLOW_RESULTS)/wfp_chip_final.png $(IMAGE)
 	touch $@
-
-# timing ECO on the routed database with extracted parasitics, by hand until it joins the stages
-eco: route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 place-timing:
 	$(STAGE_TIMING) RUN_LOG_NAME_STEM=3_timing REPORT_STAGE=3_place
