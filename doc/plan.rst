@@ -692,3 +692,18 @@ In test mode every root carries ``core_clk`` and every reset comes from ``rst_n`
 The power grid is a TopMetal1 and TopMetal2 core ring tied to the twelve core supply pads, TopMetal1 vertical straps that carry the current north and south to the middle, TopMetal2 horizontal straps, Metal5 straps across every macro's Metal4 supply pins, and Metal1 followpins.
 ``VDDARRAY!`` is tied to VDD.
 Signals route on Metal2 to Metal5.
+
+Routing and repair
+------------------
+
+Timing is repaired after placement and after the tree, with wires estimated from placement.
+Global routing keeps back 60% of the Metal2 tracks, 45% of Metal3 and 15% above (the placer 65% and 50%), and runs no repair of its own, since repair at that point did not converge on the first layouts (r06).
+
+The routed chip then goes through an ECO stage (``flow/eco.tcl``), because the routed wires are longer than placement estimates them, most of all where a net passes an SRAM strip.
+The wires are extracted, and ``repair_design`` and ``repair_timing`` mend slew, capacitance, fanout, setup and hold at both corners on the extracted parasitics.
+Only new and resized cells are legalized.
+The chip is then routed again from global routing, with the filler in place, and up to three antenna rounds follow, each with the filler taken out so that a diode finds a free site.
+An incremental route of only the changed nets does not serve here: the router reads its own extended wire ends on the off-grid pins of the SRAMs and pads as diagonal wires (DRT-1010), and with those nets cleared as well it started from 752,031 violations on r15's layout.
+
+In ``mbist`` the digitizer bus is timed against ``core_clk``, which reaches the scan inputs of the chain heads on ``dig_data`` about 2.5 ns after the data.
+The flow's SDC adds that view of the bus once the tree is built, so that these inputs get their hold delay.

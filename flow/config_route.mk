@@ -12,11 +12,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # overflow over the lower strip, left no global routes behind (r10, EST-0005)
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# each round of antenna repair reruns the detailed router on the whole chip
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# antenna repair waits for the ECO stage, which routes the chip again
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
 # repair at global route ran for over 40 minutes at -1.05 ns on the first full run; the routed
-# database goes to the ECO stage instead
+# database goes to the ECO stage instead, which repairs on extracted wires
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # filler without decap, placed before detailed routing so that the router sees it

@@ -1,49 +1,31 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# extracted wires, read back so that they count at both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
-# places, masters and net pins before the repair
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set cells_before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# slew, capacitance and fanout first, then setup and hold at both corners
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-# slew and capacitance first, on the extracted wires, then setup and hold at both corners
 repair_design_helper
 repair_timing_helper
 
 # only the new and resized cells move
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
@@ -52,65 +34,30 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+check_placement
 
-# the wires of every net on a new, moved or resized cell go, and of every net whose pins changed
-# (buffering, pin swaps), and the router lays them again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+# the router can not take up its own routes again: it reads a diagonal wire at the extended ends
+# on the SRAMs' and pads' off-grid pins (DRT-1010), and an incremental pass on r15 with those nets
+# cleared started from 752,031 violations; so every signal wire goes and the chip is routed again
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $touched $name]} {
-    continue
-  }
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# the router can not read back its own extended ends on the off-grid pins of the SRAMs and pads
-# (DRT-1010, a diagonal wire that the database does not hold), so every net on them is routed again
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![string match PAD* [$master getType]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to reroute"
-global_route -end_incremental
-
-# filler before the router, which then routes around it as in the route stage
+# filler before the router, as in the route stage
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# the route stage's router settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1] $access_args]
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route {*}$route_args
 
