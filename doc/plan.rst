@@ -707,3 +707,14 @@ An incremental route of only the changed nets does not serve here: the router re
 
 In ``mbist`` the digitizer bus is timed against ``core_clk``, which reaches the scan inputs of the chain heads on ``dig_data`` about 2.5 ns after the data.
 The flow's SDC adds that view of the bus once the tree is built, so that these inputs get their hold delay.
+
+Fill
+----
+
+Every fill layer is drawn into the GDS's top cell after the seal ring is merged (``flow/fill.py``), and the flow's own metal fill is off, since it left Metal1 and Metal2 under their global minimum and 57 windows of Metal2 to Metal5 under their local one (r11).
+Metal1 to Metal5 get squares from 4 um down to 1 um, 0.44 um from drawn metal, with wider gaps between the large squares on Metal3 to Metal5 to keep them under 55%.
+TopMetal1 and TopMetal2 get boxes of 5 to 10 um, 3.5 um from drawn metal, and Activ and GatPoly a grid of bars.
+Fill keeps 1 um clear of the pad cells, corners, bond pads and SRAMs, and 4.9 um inside the seal ring; Metal1 and Metal2 also fill the I/O filler cells, as the kit's own fill script does, because Metal2 along the pad ring stays under its minimum without them.
+Fill may cross standard cells on every metal layer at the same spacing, which adds coupling that the flow's extraction does not see.
+On r11's layout the kit's density deck then found no violation: GatPoly 17.36%, Metal1 43.74%, Metal2 42.54%, Metal3 to Metal5 50.6% to 52.5%, and no 800 um window under 30%.
+The step takes about 6 minutes on four threads.

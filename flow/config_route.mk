@@ -23,6 +23,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_filler.tcl
 
-# metal fill, and the kit's seal ring merged into the GDS
-export USE_FILL = 1
+# every fill layer comes from the GDS step (flow/fill.py); the kit's seal ring is merged into the GDS
+export USE_FILL = 0
 export SEAL_GDS = $(WORK_HOME)/sealring.gds

@@ -19,7 +19,7 @@ PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl flow/unbuffe
 CTS_KEY := $(call stage_key,$(PLACE_KEY),flow/config_cts.mk flow/clock_trunk.tcl flow/cts_post.tcl)
 ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/config_route.mk flow/grt_pre.tcl flow/route_filler.tcl)
 ECO_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco.tcl)
-FINAL_KEY := $(call stage_key,$(ECO_KEY),flow/flow.mk flow/activ_fill.py)
+FINAL_KEY := $(call stage_key,$(ECO_KEY),flow/flow.mk flow/fill.py)
 
 .PHONY: synth floorplan place cts route final views eco place-timing place-image place-early \
   check-floorplan check-floorplan-bad
@@ -71,16 +71,16 @@ $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(STAGE_TIMING) RUN_LOG_NAME_STEM=5_4_timing REPORT_STAGE=5_4_eco
 	touch $@
 
-# metal fill, the final database and reports, then the GDS with the kit's seal ring; the flow fills
-# no Activ or GatPoly, which the GDS gets in its top cell, clear of every cell
+# the final database and reports, the GDS with the kit's seal ring, then every fill layer in the
+# GDS's top cell, since the flow's own metal fill left Metal1 and Metal2 under their minimum (r11)
 $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	$(ORFS) do-finish
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
 	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd output=$(FLOW_WORK)/sealring.gds
 	$(ORFS) do-gds
-	klayout -n sg13g2 -zz -r flow/activ_fill.py -rd input=$(FLOW_RESULTS)/6_final.gds \
-	  -rd output=$(FLOW_RESULTS)/6_final.gds
+	klayout -n sg13g2 -zz -r flow/fill.py -rd input=$(FLOW_RESULTS)/6_final.gds \
+	  -rd output=$(FLOW_RESULTS)/6_final.gds -rd threads=4
 	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_PNG=$(FLOW_RESULTS)/wfp_chip_final.png $(IMAGE)
 	touch $@
 
