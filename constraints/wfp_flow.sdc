@@ -56,7 +56,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # as before the tree, for the test clocks that the roots now carry
   set_max_delay 40.0 -from [get_ports {spi_cs_n spi_mosi dig_data[*]}] -to $core_family
 
-  # in mbist the bus is timed against core_clk, and the scan inputs of the chain heads on it then
-  # need hold delay that the dig_clk view does not ask for (r11: -2.482 ns)
-  set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports {dig_data[*]}]
+  # in mbist and shift the tester's inputs are timed against core_clk, which reaches the chain heads
+  # on dig_data and the reset pins behind rst_n through the whole tree; only this view asks for
+  # their hold and removal delay (r11: -2.482 ns in mbist; r16: -2.605 ns hold and -2.322 ns
+  # removal in shift)
+  set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports {dig_data[*] spi_cs_n spi_mosi laser_fire rst_n}]
 }

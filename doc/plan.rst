@@ -705,8 +705,8 @@ Only new and resized cells are legalized.
 The chip is then routed again from global routing, with the filler in place, and up to three antenna rounds follow, each with the filler taken out so that a diode finds a free site.
 An incremental route of only the changed nets does not serve here: the router reads its own extended wire ends on the off-grid pins of the SRAMs and pads as diagonal wires (DRT-1010), and with those nets cleared as well it started from 752,031 violations on r15's layout.
 
-In ``mbist`` the digitizer bus is timed against ``core_clk``, which reaches the scan inputs of the chain heads on ``dig_data`` about 2.5 ns after the data.
-The flow's SDC adds that view of the bus once the tree is built, so that these inputs get their hold delay.
+In ``mbist`` and ``shift`` the tester's inputs are timed against ``core_clk``, which reaches the scan inputs of the chain heads on ``dig_data`` and the reset pins behind ``rst_n`` about 2.5 ns after the data.
+The flow's SDC adds that view of ``dig_data``, ``spi_cs_n``, ``spi_mosi``, ``laser_fire`` and ``rst_n`` once the tree is built, so that these paths get their hold and removal delay.
 
 Fill
 ----
