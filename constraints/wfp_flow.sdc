@@ -60,5 +60,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # on dig_data and the reset pins behind rst_n through the whole tree; only this view asks for
   # their hold and removal delay (r11: -2.482 ns in mbist; r16: -2.605 ns hold and -2.322 ns
   # removal in shift)
-  set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports {dig_data[*] spi_cs_n spi_mosi laser_fire rst_n}]
+  set tester_inputs [get_ports {dig_data[*] spi_cs_n spi_mosi laser_fire rst_n}]
+  set_input_delay -clock core_clk -min 0.0 -add_delay $tester_inputs
+
+  # behind the root muxes the flow's timer gives the test clocks the slow corner's trunk latency at
+  # the fast corner as well, and padded the digitizer bus by 6 ns for it (r17: -0.204 ns setup in
+  # func); the mode SDCs, timed one corner at a time, judge these registers' hold
+  set_false_path -hold -from $tester_inputs -to [get_clocks {dig_root_test spi_root_test}]
 }
