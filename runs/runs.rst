@@ -168,3 +168,13 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - not run
      - 1.122
      - 83,175
+   * - r16
+     - ``a20ea96``; the flow of ``25acb07`` from a clean clone (floorplan of ``e1a8fd6``)
+     - ``make signoff`` end to end, every mode
+     - -0.108 after the tree; -3.007 routed (extracted); -3.943 at sign-off
+     - -113 routed
+     - -2.605 at sign-off (``mbist``, ``shift``); none in ``func``
+     - none after 5 rounds
+     - density rules only (GFil.g, M1.j, M2.j, M1Fil.h to M5Fil.h)
+     - 1.122
+     - 83,175
