@@ -58,7 +58,7 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - ``mbist_en`` puts the dig root on ``core_clk`` and holds the dig side in reset; ``*_BIST_EN`` changes only with ``*_MEN`` low a cycle either side.
      - bench ``mbist`` on RTL and final netlist; ``mbist`` timing mode
-     - passes on RTL and on the final netlist (sign-off's gate-level runs, r11); the ``mbist`` timing mode ran at sign-off (r11) and misses setup on the same detoured paths as ``func`` and hold on ``dig_data`` into the capture registers' scan inputs (-2.482 ns), both listed as pending
+     - passes on RTL and on the final netlist (sign-off's gate-level runs, r11 and r16); the ``mbist`` timing mode ran at sign-off (r11, r16) and misses setup on the same paths as ``func`` (-3.943 ns, r16) and hold on ``dig_data`` into the chain heads' scan inputs (-2.605 ns, r16), both listed as pending; the flow's SDC has asked for that hold since ``81a4cd4``
    * - R8
      - A soft reset that clears a bank toggle sends an edge across and can release a stale record or window.
      - serious
@@ -82,13 +82,13 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - The band gets the height that its logic needs: 1,020 of the 1,350 um between the macros at the 1,981 um core, placed at a density of 0.70.
      - placement density map, layout picture and flip-flops by zone of the placed design
-     - At 650 um the band held only part of its logic, and the solver and sequencer spread over the strips, which cost 8 ns after routing (r11). With the band at 1,020 um the solver stays whole and global route reads -2.361 ns for -4.771 (r15); not yet routed.
+     - At 650 um the band held only part of its logic, and the solver and sequencer spread over the strips, which cost 8 ns after routing (r11). With the band at 1,020 um the solver stays whole and global route reads -2.361 ns for -4.771 (r15); at sign-off setup is -3.943 ns for -8.566 (r16), worst in the framer, with no repair after routing yet.
    * - R12
      - SRAM input hold at the slow corner is up to 1.1 ns, so a data pin clocked 0.3 ns after the macro misses hold by about 0.5 ns.
      - moderate
      - Budget 1.1 ns data and 1.0 ns address hold, balance SRAM clocks early, count hold repair on about 600 macro inputs.
      - hold at slow and fast corners on the first full pass
-     - After the tree the flow's repair leaves no hold miss at either corner (r07 to r10, placement parasitics), but sign-off on the routed chip finds the SRAM data pins short of hold by up to 0.580 ns at the slow corner and 0.456 ns at the fast one (r11), since no hold repair runs after routing yet. Open.
+     - After the tree the flow's repair leaves no hold miss at either corner (r07 to r10, placement parasitics), and sign-off on the routed chip found the SRAM data pins short of hold by up to 0.580 ns at the slow corner and 0.456 ns at the fast one (r11). With the floorplan of ``e1a8fd6`` ``func`` has no hold miss at any corner (r16), without repair after routing. Passes in r16; the ECO stage now repairs hold on the routed wires as well.
    * - C1
      - Averages blocked by an early crossing never follow a rising background: the threshold stays near the old noise, every shot crosses early, and the update stays blocked until a reset.
      - serious
