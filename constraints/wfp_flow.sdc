@@ -64,7 +64,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_input_delay -clock core_clk -min 0.0 -add_delay $tester_inputs
 
   # behind the root muxes the flow's timer gives the test clocks the slow corner's trunk latency at
-  # the fast corner as well, and padded the digitizer bus by 6 ns for it (r17: -0.204 ns setup in
-  # func); the mode SDCs, timed one corner at a time, judge these registers' hold
-  set_false_path -hold -from $tester_inputs -to [get_clocks {dig_root_test spi_root_test}]
+  # the fast corner as well, and padded the digitizer bus by 6 ns for it, which its func setup can
+  # not spare (r17: -0.204 ns); the mode SDCs, timed one corner at a time, judge the bus registers'
+  # hold, which the func view's delay cells cover (r16); the other inputs have room for the padding
+  set_false_path -hold -from [get_ports {dig_data[*]}] -to [get_clocks dig_root_test]
 }
