@@ -178,3 +178,13 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - density rules only (GFil.g, M1.j, M2.j, M1Fil.h to M5Fil.h)
      - 1.122
      - 83,175
+   * - r18
+     - ``a20ea96``; the flow of ``3c1ebda`` (the tester's inputs against ``core_clk``)
+     - clock tree
+     - -0.108 after the tree
+     - -0.108
+     - 0.000 after the tree; the tester's inputs met in every mode
+     -
+     - not run
+     - 1.122
+     - 83,175
