@@ -14,7 +14,7 @@ At freeze, 52% starting utilization (2.041 mm2 of cells and macros at the floorp
 The RTL passes its testbench (twelve runs, 99.2% of lines and 98.3% of branches), mutation testing and a four-state check, and the final netlist passes the testbench, equivalence, crossings and LVS (r16).
 `make signoff` has run end to end on a clean clone of `25acb07` (r16): every stage from synthesis to a GDS with seal ring and fill, the hand-off views, the whole sign-off in `func`, `mbist` and `shift` with DRC (the kit's extra rules left out) and LVS, and the own checks, in 3 h 01 min on eight threads; every miss stands in `signoff/pending`.
 Closed: the trial netlist (specification, model, RTL, testbench, constraints, and the flow through placement); the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze).
-Open: timing closure, antenna, electrical, clock-pin slew and density misses (r16). The flow has changed since r16 to address them (an ECO stage after routing, fill of every layer in the GDS, the tester's inputs timed against `core_clk`); no sign-off run has judged those changes yet.
+Open: timing closure, antenna, electrical, clock-pin slew and density misses (r16). The flow has changed since r16 to address them (an ECO stage after routing, fill of every layer in the GDS, the tester's inputs timed against `core_clk`); no sign-off run has judged those changes yet (r17, r18).
 The figures below come from the commits and runs named in the last column; the runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
@@ -72,7 +72,7 @@ The clean sign-off run r16 (a fresh clone of `25acb07`) gave a verdict on every 
 The flow has changed since, so `make signoff` at this commit builds a layout that no sign-off run has judged.
 
 - Setup: -3.943 ns in `func` and `mbist` at the slow corner (r16), from units whose nets cross an SRAM strip and from single-drive cells that no repair has seen with their routed loads. The ECO stage (`flow/eco.tcl`, since `a78ab33`) repairs on the extracted wires and routes the chip again; it has not yet reached a sign-off run.
-- Hold and removal at the tester's inputs in `mbist` and `shift` (-2.605 ns, -2.322 ns, r16): the flow's SDC now asks for them (`81a4cd4`, `85d1c3d`), not yet judged by sign-off.
+- Hold and removal at the tester's inputs in `mbist` and `shift` (-2.605 ns, -2.322 ns, r16): the flow's SDC now asks for them (`3c1ebda`), and after the tree they are met in every mode at both corners with placement parasitics (r18); no routed layout or sign-off run has judged them yet.
 - Recovery (-0.614 ns to the BIST read registers of `frame_bank1`), output setup on `dig_gate` in `mbist` (-0.421 ns), slew (477 pins at the slow corner, 4.76 ns worst on the BIST address lines) and capacitance (36 pins): left to the ECO stage.
 - Clock-pin slew of 270 ps at five output-port registers (typical corner, for 150 ps) and a clock root buffer with a fanout of 16 on the spi root (for 8) are not yet addressed.
 - Antenna: 4 nets over the ratio after two repair rounds (r16), three of them at SRAM BIST address pins on Metal3. The SRAMs' LEF gives their pins' gate areas, so the checker and the repair see them; the ECO stage runs up to three rounds.
