@@ -12,7 +12,9 @@ IMAGE = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init $(CURDIR)/fl
 # checkout reuses a stage whose inputs are unchanged and reruns one whose inputs changed
 STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 stage_key = $(shell (echo $(1); cat $(sort $(2))) | sha256sum | cut -c1-12)
-SYNTH_KEY := $(call stage_key,synth,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/config.mk)
+# the flow reads its own SDC and the files that it sources, not the mode SDCs, which only sign-off reads
+FLOW_SDC = constraints/wfp_flow.sdc constraints/wfp_common.sdc constraints/wfp_ports.sdc constraints/wfp_crossings.sdc
+SYNTH_KEY := $(call stage_key,synth,$(wildcard rtl/*.sv) $(FLOW_SDC) flow/config.mk)
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),flow/pad.tcl flow/macros.tcl flow/pdn.tcl flow/rows.tcl \
   flow/scan.tcl flow/scan_ends.tcl flow/tracks.tcl)
 PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl flow/unbuffer.tcl flow/route_layers.tcl)
@@ -115,3 +117,8 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/wfp_chip.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/wfp_chip.spef
 	cp constraints/*.sdc $(VIEWS)/
+
+# the stage keys, for a look at which stage a change reruns
+print-keys:
+	@echo synth-$(SYNTH_KEY) floorplan-$(FLOORPLAN_KEY) place-$(PLACE_KEY) cts-$(CTS_KEY) \
+	  route-$(ROUTE_KEY) eco-$(ECO_KEY) final-$(FINAL_KEY)

@@ -1,10 +1,15 @@
 # the forwarded-clock outputs and the digitizer inputs with one corner loaded, as sign-off times them;
-# env ODB, LIBS (one corner's Liberty files) and SIDE (max or min); placement parasitics
+# env ODB, LIBS (one corner's Liberty files), SIDE (max or min) and MODE_SDC (the func mode's SDC
+# unless given); placement parasitics
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
-read_sdc constraints/wfp_func.sdc
+if {[info exists ::env(MODE_SDC)]} {
+  read_sdc $::env(MODE_SDC)
+} else {
+  read_sdc constraints/wfp_func.sdc
+}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
