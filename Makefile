@@ -2,13 +2,13 @@ SHELL = /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/wfp_chip.toml
 
-.PHONY: ci model-test cases bench xcheck xcheck-bad signoff clean
+.PHONY: ci model-test cases bench xcheck xcheck-bad formal signoff clean
 
 include flow/flow.mk
 
 # the checks that every landing runs
-ci: model-test xcheck xcheck-bad bench place check-floorplan check-floorplan-bad place-early \
-  check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad check-signal-layers-bad
+ci: model-test xcheck xcheck-bad formal bench place check-floorplan check-floorplan-bad place-early \
+  check-scan-enable-placed check-scan-enable-bad check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad check-signal-layers-bad
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -20,6 +20,16 @@ xcheck:
 # the check must find dig_gate unknown when its register loses the reset
 xcheck-bad:
 	scripts/xcheck.sh --bad; test $$? -eq 1
+
+# the dig pipeline reset held in the mbist mode, which that mode's SDC rests on; the task bad ties
+# mbist_en to 0 and must fail (sby's expect fail)
+FORMAL = $(CURDIR)/build/formal
+formal:
+	mkdir -p $(FORMAL)
+	cd formal && sby -f -d $(FORMAL)/mbist_hold_proof mbist_hold.sby proof
+	grep -q "DONE (PASS" $(FORMAL)/mbist_hold_proof/logfile.txt
+	cd formal && sby -f -d $(FORMAL)/mbist_hold_bad mbist_hold.sby bad
+	grep -q "DONE (FAIL" $(FORMAL)/mbist_hold_bad/logfile.txt
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -46,9 +56,10 @@ SLOW_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_sl
   xcheck-netlist check-signal-layers check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad \
   scan-shift-bad check-signal-layers-bad
 
-own-checks: check-clock-tree check-em check-utilization check-scan scan-shift xcheck-netlist check-signal-layers
+own-checks: check-clock-tree check-em check-utilization check-scan scan-shift xcheck-netlist check-signal-layers \
+  check-scan-enable
 own-checks-bad: check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad scan-shift-bad \
-  xcheck-bad check-floorplan-bad check-signal-layers-bad
+  xcheck-bad check-floorplan-bad check-signal-layers-bad check-scan-enable-bad
 
 check-clock-tree:
 	mkdir -p $(OWN)
@@ -70,6 +81,23 @@ check-signal-layers:
 
 xcheck-netlist:
 	scripts/xcheck.sh --netlist $(FLOW_RESULTS)/6_final.v
+
+# every scan enable at 0 under the func and mbist case analysis, which their SDCs rest on
+SCAN_ENABLE = LIBS="$(SLOW_LIBS)" openroad -exit scripts/check_scan_enable.tcl
+check-scan-enable:
+	for mode in func mbist; do \
+	  ODB=$(FLOW_RESULTS)/6_final.odb MODE_SDC=constraints/wfp_$$mode.sdc EXPECT=0 $(SCAN_ENABLE) || exit 1; \
+	done
+check-scan-enable-placed: place
+	for mode in func mbist; do \
+	  ODB=$(FLOW_RESULTS)/3_place.odb MODE_SDC=constraints/wfp_$$mode.sdc EXPECT=0 $(SCAN_ENABLE) || exit 1; \
+	done
+
+# the shift mode holds scan_en at 1, so the check must fail there
+check-scan-enable-bad: place
+	mkdir -p $(OWN)
+	! ODB=$(FLOW_RESULTS)/3_place.odb MODE_SDC=constraints/wfp_shift.sdc EXPECT=0 $(SCAN_ENABLE) > $(OWN)/scan_enable_bad.log
+	grep -q "^SCAN ENABLE FAIL: .* SCE pins are not 0 under wfp_shift.sdc" $(OWN)/scan_enable_bad.log
 
 check-scan:
 	$(PYTHON) scripts/check_scan.py $(FLOW_RESULTS)/6_final.v
@@ -114,4 +142,4 @@ check-signal-layers-bad:
 	grep -q "^FAIL port rst_n has a TopMetal2 pin outside every bond pad" $(OWN)/signal_layers_bad.log
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/formal build/own

@@ -17,3 +17,17 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_c
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+
+# the dig pipeline is held in reset in this mode: dig_pipe_rst_n stays 0 from the first reset on
+# (proved in formal/mbist_hold.sby), and it resets the bus's input registers in the capture unit,
+# the output port's registers and the gate strobe; so the bus is never taken and the output and gate
+# pads stay low (the bench's mbist run asserts out_valid and dig_gate low at every core cycle). Their
+# setup is not timed here, and their hold is (r19, after the tree: the bus into its input registers -0.706 ns,
+# dig_gate -0.572 ns and out_data -0.493 ns against the core period that this mode runs them at)
+set_false_path -setup -from [get_ports {dig_data[*]}] -to [get_pins -of_objects [get_cells {u_capture.raw0_a_din*}] -filter "name == D"]
+set_false_path -setup -to [get_ports {out_data[*] out_valid dig_gate}]
+
+# scan_en at 0 leaves every scan input unread (each SCE pin is at 0 under this mode's case analysis,
+# scripts/check_scan_enable.tcl), so the bus into the chain heads' scan inputs is bounded by the
+# 40 ns scan period, as in func, and its hold stays timed for the shift mode's sake
+set_max_delay 40.0 -from [get_ports {dig_data[*]}] -to [get_pins -hierarchical */SCD]
