@@ -161,6 +161,12 @@ Own checks
    * - shift simulation through every chain (Verilator)
      - ``make scan-shift``
      - ``make scan-shift-bad``, on the final netlist
+   * - every scan enable at 0 under the ``func`` and ``mbist`` case analysis
+     - ``make check-scan-enable-placed`` in CI; ``make check-scan-enable`` on the final database
+     - ``make check-scan-enable-bad`` (the ``shift`` SDC), in CI
+   * - the dig pipeline reset held in ``mbist`` (SymbiYosys, k-induction)
+     - ``make formal``, task ``proof``, in CI
+     - task ``bad`` (``mbist_en`` at 0), in CI
 
 ``make signoff`` runs all of them after the sign-off command; the figures of each run are in its record under ``runs/``.
 
@@ -188,6 +194,19 @@ It stands in for the sign-off command's top-layer item, which counts the signal 
 
 ``scripts/check_utilization.py`` sums the standard cells by group (logic, buffers, clock tree, antenna, taps and fill, from the masters and the tree builder's instance names) and the macros, and divides the cells other than fill and decap, plus the macros, by the core box.
 The limit is 70% unless ``--max`` gives another, and local placement density is not judged.
+
+Mode constraints
+----------------
+
+Two facts that the mode SDCs rest on have checks of their own.
+
+``formal/mbist_hold.sby`` proves with SymbiYosys (smtbmc, Yices, depth 16, multiclock) that ``wfp_clocking`` holds ``dig_pipe_rst_n`` at 0 at every step from the first reset on when ``test_mode`` is 0 and ``mbist_en`` is 1, whatever ``rst_n``, the soft resets and the clocks other than ``core_clk`` do; ``core_clk`` is assumed to run, and the clock mux cell has a behavioural model in the same folder.
+The ``mbist`` SDC rests on it where it leaves out the setup of the bus into its input registers and of the output and gate pads, which that reset holds; their hold stays timed.
+The task ``bad`` ties ``mbist_en`` to 0, where the pipeline leaves reset, and must fail.
+The proof covers the reset net only: that the bus's input registers, the output port's registers and the gate strobe take their reset from ``dig_pipe_rst_n`` is read from the RTL, and the bench's ``mbist`` run asserts ``out_valid`` and ``dig_gate`` low at every core cycle.
+
+``scripts/check_scan_enable.tcl`` reads a database with the slow views and a mode SDC and fails unless every ``SCE`` pin has the logic value ``EXPECT`` under the SDC's case analysis, or when no ``SCE`` pin is found.
+The ``func`` and ``mbist`` SDCs rest on it where they bound the bus into the chain heads' scan inputs by the 40 ns scan period; it fails under the ``shift`` SDC, where ``scan_en`` is 1.
 
 Scan chains
 -----------
