@@ -16,5 +16,5 @@ source [file join [file dirname [info script]] wfp_crossings.sdc]
 # the digitizer bus reaches core_clk registers only at the scan inputs of the chain heads in the core
 # domain, which scan_en at 0 leaves unread in this mode; as in the flow's SDC, the 40 ns scan period
 # bounds them, since the delay cells that their hold in the shift mode needs take more than the core
-# period (r19, after the tree: 3 such endpoints, -2.93 ns against 8.333 ns)
+# period (r19 after the tree, with sign-off's slow views: 3 such endpoints, -2.928 ns against 8.333 ns)
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {dig_data[*]}] -to [get_clocks core_clk]

@@ -22,8 +22,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 # (proved in formal/mbist_hold.sby), and it resets the bus's input registers in the capture unit,
 # the output port's registers and the gate strobe; so the bus is never taken and the output and gate
 # pads stay low (the bench's mbist run asserts out_valid and dig_gate low at every core cycle). Their
-# setup is not timed here, and their hold is (r19, after the tree: the bus into its input registers -0.706 ns,
-# dig_gate -0.572 ns and out_data -0.493 ns against the core period that this mode runs them at)
+# setup is not timed here, and their hold is (r19 after the tree, with sign-off's slow views: the bus
+# into its input registers -0.665 ns, dig_gate -0.541 ns and out_data -0.450 ns against the core
+# period that this mode runs them at)
 set_false_path -setup -from [get_ports {dig_data[*]}] -to [get_pins -of_objects [get_cells {u_capture.raw0_a_din*}] -filter "name == D"]
 set_false_path -setup -to [get_ports {out_data[*] out_valid dig_gate}]
 

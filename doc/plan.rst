@@ -673,6 +673,7 @@ The trunk is built before the tree and kept from repair; the tree builder is giv
 The SRAM clock pins are held off the tree builder, whose own macro tree clocked them 0.9 to 1.4 ns ahead of the registers (run records r07 and r08), and after the tree each joins the register tree two stages above the leaf nearest to it, which puts them just ahead of the earliest registers for their read (``flow/cts_post.tcl``).
 The dig root mux takes ``core_clk`` from the trunk stage nearest to it, so that in ``mbist`` and ``shift`` the dig tree behind the mux ends near the time of the core tree instead of a whole tree later.
 The dig and spi roots get their trees from the mux outputs, the BIST capture clock from its gate.
+A tree root that drives more than eight loads, the kit's fanout limit, which binds clock nets too, gets a buffer of its own cell for each group of at most eight loads, grouped by position, so that every load gains the same stage (the spi root drove 16 in r16; ``flow/cts_post.tcl``).
 Insertion from the pad is held to 3.5 ns and skew to 0.6 ns at the slow corner.
 
 ``out_clk`` is taken from the dig root ahead of its tree, so the outputs leave one tree insertion later than the clock, which their 4 ns budget within the 10 ns period leaves room for.
@@ -701,6 +702,7 @@ Global routing keeps back 60% of the Metal2 tracks, 45% of Metal3 and 15% above 
 
 The routed chip then goes through an ECO stage (``flow/eco.tcl``), because the routed wires are longer than placement estimates them, most of all where a net passes an SRAM strip.
 The wires are extracted, and ``repair_design`` and ``repair_timing`` mend slew, capacitance, fanout, setup and hold at both corners on the extracted parasitics.
+Ahead of that repair, each group of flops (at most eight, within 60 um) that the tree builder hung on a branch net more than 200 um from the branch's buffer gets an ``sg13g2_buf_4`` beside it, so that their clock pins see a short wire (``flow/clock_sinks.tcl``): r19's tree left 30 such flops, up to 1,334 um away, and the longest wire gave a clock-pin slew of 607 ps at the typical corner with placement estimates, for 150 ps.
 Only new and resized cells are legalized.
 The chip is then routed again from global routing, with the filler in place, and up to three antenna rounds follow, each with the filler taken out so that a diode finds a free site.
 An incremental route of only the changed nets does not serve here: the router reads its own extended wire ends on the off-grid pins of the SRAMs and pads as diagonal wires (DRT-1010), and with those nets cleared as well it started from 752,031 violations on r15's layout.

@@ -184,7 +184,7 @@ The solver's connections through each via are summed and shared evenly by its cu
 The currents are scaled by 1.25, and every segment and via must stay below 70% of its limit.
 Peak and RMS currents are not judged, and the metal of pads and macros is seen only as far as their pin shapes.
 
-``scripts/check_clock_tree.tcl`` runs in OpenROAD on the database with the kit's slow standard-cell, I/O pad and SRAM views, in ``func`` mode with the SDC's derates removed and the clocks propagated.
+``scripts/check_clock_tree.tcl`` runs in OpenROAD on the database with the slow standard-cell, I/O pad and SRAM views that sign-off reads (the flow platform's copy of the standard-cell view, revision 0.1.3; until r19 the check read the kit's revision 0.1.4), in ``func`` mode with the SDC's derates removed and the clocks propagated.
 It writes the arrival of every register and SRAM clock pin that ``core_clk`` reaches, and uses placement estimates when no SPEF is given, which it notes in its output.
 ``scripts/check_clock_tree.py`` then holds the latest arrival from the ``core_clk`` pad to 3.5 ns, the spread of the registers to 0.6 ns, and the spread of the ten SRAM clock pins and the registers together to 0.6 ns.
 The fast corner and the other clocks and modes are not judged.
