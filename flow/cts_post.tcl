@@ -66,53 +66,7 @@ foreach port $ports {
   $pad_pin connect $delayed
   incr count
 }
-# a tree root that drives more than Liberty's fanout limit of 8 (r16: clkbuf_0_spi_root drove 16)
-# gets a buffer of its own cell for each group of at most eight loads, grouped by position, so that
-# every load gains the same stage
-proc split_root {root} {
-  set block [ord::get_db_block]
-  set net [[$root getFirstOutput] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y $iterm]
-    }
-  }
-  set count [llength $loads]
-  if {$count <= 8} {
-    return 0
-  }
-  set groups [expr {($count + 7) / 8}]
-  set size [expr {($count + $groups - 1) / $groups}]
-  set loads [lsort -integer -index 0 $loads]
-  set master [[$root getMaster] getName]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign $member x y iterm
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      incr sum_x $x
-      incr sum_y $y
-    }
-    # insert_buffer appends a number to the names that it is given, so the new buffer is found as
-    # the driver of its first load
-    set name "[$root getName]_split_$group"
-    insert_buffer -buffer_cell $master -load_pins $pins -buffer_name $name -net_name ${name}_net
-    set buffer [[[[lindex $members 0 2] getNet] getFirstOutput] getInst]
-    if {$buffer eq $root || ![string match ${name}* [$buffer getName]]} {
-      error "clock root split: no buffer $name ahead of [[lindex $members 0 2] getName]"
-    }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    [[$buffer getFirstOutput] getNet] setSigType CLOCK
-  }
-  puts "clock root split: [$root getName] drove $count loads, now $groups buffers of $master"
-  return $groups
-}
+source [file join [file dirname [info script]] clock_buffers.tcl]
 # the connections above were made in the database, behind the estimator's back (EST-0104 otherwise)
 estimate_parasitics -placement
 foreach inst [$block getInsts] {

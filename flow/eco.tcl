@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 # slew, capacitance and fanout first, then setup and hold at both corners; far clock sinks get their
 # buffers ahead of that, so that the repair sees their arrival
 remove_fillers
-source [file join [file dirname [info script]] clock_sinks.tcl]
+source [file join [file dirname [info script]] clock_buffers.tcl]
 buffer_far_clock_sinks 200 60 sg13g2_buf_4
 repair_design_helper
 repair_timing_helper

@@ -18,9 +18,10 @@ SYNTH_KEY := $(call stage_key,synth,$(wildcard rtl/*.sv) $(FLOW_SDC) flow/config
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),flow/pad.tcl flow/macros.tcl flow/pdn.tcl flow/rows.tcl \
   flow/scan.tcl flow/scan_ends.tcl flow/tracks.tcl)
 PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl flow/unbuffer.tcl flow/route_layers.tcl)
-CTS_KEY := $(call stage_key,$(PLACE_KEY),flow/config_cts.mk flow/clock_trunk.tcl flow/cts_post.tcl)
+CTS_KEY := $(call stage_key,$(PLACE_KEY),flow/config_cts.mk flow/clock_trunk.tcl flow/cts_post.tcl \
+  flow/clock_buffers.tcl)
 ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/config_route.mk flow/grt_pre.tcl flow/route_filler.tcl)
-ECO_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco.tcl flow/clock_sinks.tcl)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco.tcl)
 FINAL_KEY := $(call stage_key,$(ECO_KEY),flow/flow.mk flow/fill.py)
 
 .PHONY: synth floorplan place cts route final views eco place-timing place-image place-early \
