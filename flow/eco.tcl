@@ -20,6 +20,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 source [file join [file dirname [info script]] clock_buffers.tcl]
 buffer_far_clock_sinks 200 60 sg13g2_buf_4
+
+# the chip routed again has other wires than the repair saw: r19's repair reached -0.196 ns on the
+# first routes and -0.893 ns after the second routing, where a nor4_2 drove 0.221 pF in 2.31 ns and
+# 1,400 nets carried over 0.1 pF; so the repair holds each driver to 30% of its Liberty capacitance
+# limit (0.09 pF at drive 1), which buffers the long nets, and setup to a margin of 0.2 ns
+set ::env(CAP_MARGIN) 70
+set ::env(SETUP_SLACK_MARGIN) 0.2
 repair_design_helper
 repair_timing_helper
 
