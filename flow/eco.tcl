@@ -4,11 +4,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# extracted wires, read back so that they count at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# extracted wires at each corner as sign-off scales them
+source [file join [file dirname [info script]] extract.tcl]
+extract_corners $::env(RESULTS_DIR)/5_4_eco_before
 
 set masters [dict create]
 foreach inst [$block getInsts] {

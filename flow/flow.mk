@@ -21,7 +21,7 @@ PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/scan_stitch.tcl flow/unbuffe
 CTS_KEY := $(call stage_key,$(PLACE_KEY),flow/config_cts.mk flow/clock_trunk.tcl flow/cts_post.tcl \
   flow/clock_buffers.tcl)
 ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/config_route.mk flow/grt_pre.tcl flow/route_filler.tcl)
-ECO_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco.tcl)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco.tcl flow/extract.tcl)
 FINAL_KEY := $(call stage_key,$(ECO_KEY),flow/flow.mk flow/fill.py)
 
 .PHONY: synth floorplan place cts route final views eco place-timing place-image place-early \

@@ -13,13 +13,9 @@ if {![string match 3_* $::env(REPORT_STAGE)]} {
 if {[string match 5_1_* $::env(REPORT_STAGE)]} {
   estimate_parasitics -global_routing
 } elseif {[string match {[56]_*} $::env(REPORT_STAGE)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-  # extraction annotates one corner only; read back, the wires count at both
-  set spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE)_timing.spef
-  write_spef $spef
-  read_spef $spef
+  # each corner's wires as sign-off scales them
+  source [file join [file dirname [info script]] extract.tcl]
+  extract_corners $::env(RESULTS_DIR)/$::env(REPORT_STAGE)_timing
 } else {
   estimate_parasitics -placement
 }
