@@ -127,6 +127,13 @@ modes = ["func"]
 reason = "the BIST read registers are clocked through a gate that only the BIST sequencer opens, and the sequencer stays idle while mbist_en is low; in mbist mode the frame banks' read port runs on core_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["dig_data"]
+to = ["u_capture.raw0_a_din"]
+modes = ["mbist"]
+reason = "in mbist mode the bus's input registers stay in reset, since dig_pipe_rst_n is held at 0 from the first reset on (formal/mbist_hold.sby), so they take nothing from the bus; the mode's SDC leaves out their setup and keeps their hold"
+
+[[crossing]]
 scheme = "static"
 from = ["u_mbist.bist_write_512", "u_mbist.bist_even", "u_mbist.bist_odd", "u_mbist.bist_read_256", "u_mbist.bist_addr"]
 modes = ["func"]
