@@ -702,6 +702,8 @@ Global routing keeps back 60% of the Metal2 tracks, 45% of Metal3 and 15% above 
 
 The routed chip then goes through an ECO stage (``flow/eco.tcl``), because the routed wires are longer than placement estimates them, most of all where a net passes an SRAM strip.
 The wires are extracted, and ``repair_design`` and ``repair_timing`` mend slew, capacitance, fanout, setup and hold at both corners on the extracted parasitics.
+The kit's extraction rules are nominal only; as sign-off does, the slow corner takes the extracted capacitance times 1.12 and the fast corner times 0.88 (``flow/extract.tcl``), since on r19's routed chip the nominal wires read -0.893 ns where sign-off read -1.622 ns, and the scaled ones -1.62 ns.
+The design repair holds every driver to 30% of its Liberty capacitance limit (0.09 pF at drive 1), which buffers the long nets before the second routing, and the timing repair aims at 0.2 ns of setup margin, since r19's second routing lost 0.7 ns against the repair's estimate on the first routes; no sign-off run has judged these two settings yet.
 Ahead of that repair, each group of flops (at most eight, within 60 um) that the tree builder hung on a branch net more than 200 um from the branch's buffer gets an ``sg13g2_buf_4`` beside it, so that their clock pins see a short wire (``flow/clock_buffers.tcl``): r19's tree left 30 such flops, up to 1,334 um away, and the longest wire gave a clock-pin slew of 607 ps at the typical corner with placement estimates, for 150 ps.
 Only new and resized cells are legalized.
 The chip is then routed again from global routing, with the filler in place, and up to three antenna rounds follow, each with the filler taken out so that a diode finds a free site.

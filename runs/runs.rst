@@ -188,3 +188,13 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - not run
      - 1.122
      - 83,175
+   * - r19
+     - ``a20ea96``; the flow of ``cde90a9`` (ECO stage, fill in the GDS, root split, far-sink clock buffers)
+     - sign-off, every mode
+     - -0.108 after the tree; -2.773 routed; -0.893 after the ECO (nominal wires); -1.622 at sign-off
+     - -7.3 after the ECO; -68.35 at sign-off (``func``)
+     - +0.016 at sign-off; hold, removal and recovery met in every mode
+     - none at route and after the ECO's second global route
+     - clean (the kit's extra rules left out)
+     - 1.122
+     - 83,175
