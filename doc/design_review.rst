@@ -22,7 +22,7 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - ``sg13g2_IOPadOut30mA`` on every output; each output pad's outside pin listed as a macro pin held to its table range.
      - sign-off timing, electrical check, every mode
-     - sign-off timing not run yet (no routed chip)
+     - passes in r19: the timer's own reports still show the 23 output pads' outside pins over their Liberty slew and capacitance limits, as expected, and sign-off holds those listed pins to their delay tables' range instead and does not count them; its slew and capacitance misses (172 and 31 pins at the slow corner) are all on core nets
    * - R2
      - The lane-count rule could pick one lane, which needs about 12,500 cycles a shot, more than the 12,000 between shots at 10 kHz.
      - serious
@@ -58,7 +58,7 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - ``mbist_en`` puts the dig root on ``core_clk`` and holds the dig side in reset; ``*_BIST_EN`` changes only with ``*_MEN`` low a cycle either side.
      - bench ``mbist`` on RTL and final netlist; ``mbist`` timing mode
-     - passes on RTL and on the final netlist (sign-off's gate-level runs, r11 and r16); the ``mbist`` timing mode ran at sign-off (r11, r16) and misses setup on the same paths as ``func`` (-3.943 ns, r16) and hold on ``dig_data`` into the chain heads' scan inputs (-2.605 ns, r16), both listed as pending; the flow's SDC has asked for that hold since ``81a4cd4``
+     - passes on RTL and on the final netlist (sign-off's gate-level runs, r11, r16 and r19); the ``mbist`` timing mode ran at sign-off (r11, r16, r19): in r19 its hold, removal and recovery are met in every corner and it misses setup only on the same paths as ``func`` (-1.622 ns, pending). The held dig side, on which the mode's SDC leaves out the setup of the bus registers and the output and gate pads, is proved in ``formal/mbist_hold.sby`` (in CI)
    * - R8
      - A soft reset that clears a bank toggle sends an edge across and can release a stale record or window.
      - serious
@@ -82,13 +82,13 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - The band gets the height that its logic needs: 1,020 of the 1,350 um between the macros at the 1,981 um core, placed at a density of 0.70.
      - placement density map, layout picture and flip-flops by zone of the placed design
-     - At 650 um the band held only part of its logic, and the solver and sequencer spread over the strips, which cost 8 ns after routing (r11). With the band at 1,020 um the solver stays whole and global route reads -2.361 ns for -4.771 (r15); at sign-off setup is -3.943 ns for -8.566 (r16), worst in the framer, with no repair after routing yet.
+     - At 650 um the band held only part of its logic, and the solver and sequencer spread over the strips, which cost 8 ns after routing (r11). With the band at 1,020 um the solver stays whole and global route reads -2.361 ns for -4.771 (r15); at sign-off setup is -3.943 ns for -8.566 (r16), worst in the framer, with no repair after routing yet, and -1.622 ns (r19) after the ECO stage, worst in the fit control on long single-drive nets.
    * - R12
      - SRAM input hold at the slow corner is up to 1.1 ns, so a data pin clocked 0.3 ns after the macro misses hold by about 0.5 ns.
      - moderate
      - Budget 1.1 ns data and 1.0 ns address hold, balance SRAM clocks early, count hold repair on about 600 macro inputs.
      - hold at slow and fast corners on the first full pass
-     - After the tree the flow's repair leaves no hold miss at either corner (r07 to r10, placement parasitics), and sign-off on the routed chip found the SRAM data pins short of hold by up to 0.580 ns at the slow corner and 0.456 ns at the fast one (r11). With the floorplan of ``e1a8fd6`` ``func`` has no hold miss at any corner (r16), without repair after routing. Passes in r16; the ECO stage now repairs hold on the routed wires as well.
+     - After the tree the flow's repair leaves no hold miss at either corner (r07 to r10, placement parasitics), and sign-off on the routed chip found the SRAM data pins short of hold by up to 0.580 ns at the slow corner and 0.456 ns at the fast one (r11). With the floorplan of ``e1a8fd6`` ``func`` has no hold miss at any corner (r16), without repair after routing. Passes in r16, and in r19 after the ECO stage's hold repair on the routed wires (+0.016 ns worst hold in every mode).
    * - C1
      - Averages blocked by an early crossing never follow a rising background: the threshold stays near the old noise, every shot crosses early, and the update stays blocked until a reset.
      - serious
