@@ -118,7 +118,7 @@ Own checks
 What each miss needs
 ====================
 
-* Setup and capacitance: repair on the wires that sign-off reads, and buffers on long nets ahead of the second routing. ``693f5da`` holds every driver to 30% of its capacitance limit in the ECO's design repair and aims its timing repair at 0.2 ns; ``6c632b6`` scales the extracted wires per corner. r20 runs that ECO stage on r19's route-stage database.
+* Setup and capacitance: repair on the wires that sign-off reads, and buffers on long nets ahead of the second routing. ``693f5da`` holds every driver to 30% of its capacitance limit in the ECO's design repair and aims its timing repair at 0.2 ns; ``6c632b6`` scales the extracted wires per corner. r20 runs that ECO stage on r19's route-stage database; it had not finished when this record was written.
 * Slew on the BIST address lines: the same long nets round the SRAM strips.
 * Clock skew: the BIST capture registers sit 0.4 ns ahead of the core tree's mean, and the far-sink buffer of ``clock_sink_15`` adds to the latest register; a far-sink buffer placed between driver and sinks, or a tree leaf near the sinks, would add less.
 * Top layer: stays a tool row; ``scripts/check_signal_layers.py`` passes.

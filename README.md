@@ -17,7 +17,7 @@ The latest sign-off run, r19 (the flow of `cde90a9`, with the ECO stage after ro
 Its own checks pass but the clock tree's (register skew 0.694 ns, for 0.6).
 Closed: the trial netlist (specification, model, RTL, testbench, constraints, and the flow through placement); the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze).
 Open: timing closure (setup, slew, capacitance, core clock skew), each in `signoff/pending` or below with r19's figure.
-The flow has changed since r19 (`693f5da`, `6c632b6`: the ECO's repair holds drivers to 30% of their capacitance limit, aims at 0.2 ns of setup margin and reads each corner's wires as sign-off scales them); no sign-off run has judged those changes yet, and r20 runs that ECO stage alone on r19's routed database.
+The flow has changed since r19 (`693f5da`, `6c632b6`: the ECO's repair holds drivers to 30% of their capacitance limit, aims at 0.2 ns of setup margin and reads each corner's wires as sign-off scales them); no sign-off run has judged those changes yet. Run r20, that ECO stage alone on r19's route-stage database, had repaired to -0.221 ns against its 0.2 ns margin at the scaled slow corner (1,452 buffers from the capacitance limit) and was still in its antenna rounds at this commit; it has no record.
 The figures below come from the runs named in the last column; the runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
@@ -78,7 +78,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 Sign-off r19 (the flow of `cde90a9`) gave a verdict on every check; `signoff/pending` lists each miss with its figure, and [runs/r19_eco.rst](runs/r19_eco.rst) has the run's record.
 The flow has changed since, so `make signoff` at this commit builds a layout that no sign-off run has judged.
 
-- Setup: -1.622 ns in `func` and `mbist` at the slow corner (r19; r16: -3.943 ns), 300 endpoints in the fit control, fit solver, lanes and framer, on long nets driven by single-drive cells. The ECO stage of r19 repaired to -0.196 ns on the first routes and read -0.893 ns after the second routing, on nominal wires; sign-off takes the slow corner's capacitance times 1.12, and the flow's extraction scaled so read -1.62 ns, as sign-off does. Since `693f5da` and `6c632b6` the ECO's repair reads each corner's wires scaled as sign-off scales them, holds every driver to 30% of its capacitance limit and aims at 0.2 ns of setup margin; r20 runs that stage on r19's routed database, and no sign-off run has judged it.
+- Setup: -1.622 ns in `func` and `mbist` at the slow corner (r19; r16: -3.943 ns), 300 endpoints in the fit control, fit solver, lanes and framer, on long nets driven by single-drive cells. The ECO stage of r19 repaired to -0.196 ns on the first routes and read -0.893 ns after the second routing, on nominal wires; sign-off takes the slow corner's capacitance times 1.12, and the flow's extraction scaled so read -1.62 ns, as sign-off does. Since `693f5da` and `6c632b6` the ECO's repair reads each corner's wires scaled as sign-off scales them, holds every driver to 30% of its capacitance limit and aims at 0.2 ns of setup margin; r20 runs that stage on r19's route-stage database (unfinished at this commit, no record), and no sign-off run has judged it.
 - Slew (172 pins at the slow corner, 2.104 ns worst on the BIST address lines of `frame_bank0`) and capacitance (31 pins, 436 fF at a buffer that the ECO's repair placed): the same long nets round the SRAM strips.
 - Core clock skew: 0.694 ns (limit 0.6) in the own check on r19, from the BIST read registers behind the capture clock gate (2.405 ns) to a framer flop behind one of the ECO stage's far-sink buffers (3.099 ns). That buffer fixed the clock-pin slew (84.6 ps worst, r16: 270 ps) and added to the latest arrival.
 - Sign-off's top-layer item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so in signoff 1.6d; `scripts/check_signal_layers.py` stands in and passes (r19).
