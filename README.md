@@ -13,7 +13,7 @@ The design is **not signed off**.
 At freeze, 52% starting utilization (2.041 mm2 of cells and macros at the floorplan) gives a core of 1,981 um square and a die of 2,701 um by 2,701 um, 7.30 mm2.
 The RTL passes its testbench (twelve runs, 99.2% of lines and 98.3% of branches), mutation testing and a four-state check, and the final netlist passes the testbench, equivalence, crossings and LVS (r19).
 `make signoff` has run end to end on a clean clone of `25acb07` (r16).
-The latest sign-off run, r19 (the flow of `cde90a9`, with the ECO stage after routing and fill of every layer in the GDS), passed every check but setup (-1.622 ns), slew and capacitance (172 and 31 pins) and the tool's top-layer item; DRC, antenna, hold, removal, recovery, output timing, clock-pin slew and fanout are met.
+The latest sign-off run, r19 (the flow of `cde90a9`, with the ECO stage after routing and fill of every layer in the GDS), missed setup (-1.622 ns), slew and capacitance (172 and 31 pins), the tool's top-layer item, and crossings in `mbist`, which the crossing entry of `d4bbed7` then passed (`signoff run --only crossings` on r19); its other failed items were pending rows that r19 no longer needed, now removed. DRC, antenna, hold, removal, recovery, output timing, clock-pin slew and fanout are met.
 Its own checks pass but the clock tree's (register skew 0.694 ns, for 0.6).
 Closed: the trial netlist (specification, model, RTL, testbench, constraints, and the flow through placement); the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze).
 Open: timing closure (setup, slew, capacitance, core clock skew), each in `signoff/pending` or below with r19's figure.
