@@ -30,6 +30,12 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
+# no generic ABC pass inside synth: its fast mapping ran before the adders' carry networks reached
+# the cell mapping and left a 40-bit accumulate 28 cells deep (3.2 ns at the slow corner without
+# wires, against 14 levels in the Kogge-Stone network ahead of it); without it a lane's worst
+# register-to-register path fell from 4.58 to 4.11 ns and its accumulate paths by 0.59 ns, for 10%
+# more lane area (run record r23)
+export SYNTH_ARGS = -noabc
 
 # booth multipliers and Kogge-Stone adders: the lanes, filter and solver are multiplier chains
 export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -60,7 +66,9 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
-export GPL_TIMING_DRIVEN = 0
+# timing-driven global placement: the worst paths of r22 at global route run through wires that
+# placement spread without regard to slack (review table, row F2)
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # the zones are sized for a density of 0.70; at 0.60 the placer spread the band's units over the
 # strips (run record r11)
@@ -68,6 +76,7 @@ export PLACE_DENSITY = 0.70
 
 # scan chains are stitched by location once the cells have places, so that the placement repair
 # buffers the scan enable and the longer links
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_keep.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # repair_timing at placement leaves chains of rebuffer cells on some paths; a hook takes them out

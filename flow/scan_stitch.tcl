@@ -117,4 +117,6 @@ proc scan_stitch {} {
   }
 }
 
+# the drivers are kept from buffer removal up to here (flow/scan_keep.tcl), and joined now
+unset_dont_touch [get_cells *.scan_out_driver_*]
 scan_stitch
