@@ -3,10 +3,14 @@
 set ::clock_tree_built 1
 read_sdc $::env(WFP_FLOW_SDC)
 
-# each SRAM clock pin joins the register tree one stage above the leaf nearest to it, about one
-# buffer's delay ahead of the registers, for its read; a net there keeps within the fanout limit of
-# 8. Two stages above (r19) put the SRAM clock pins 0.28 ns ahead of the registers' median, at
-# 2.497 ns against a latest register at 3.152 ns: 0.655 ns over every core_clk sink, for 0.6
+# each SRAM clock pin gets a buffer of its own, placed beside the driver of the leaf nearest to it
+# and fed from that driver's input net, so that the pin sees one buffer and its own wire where the
+# registers see two buffers: it leads them by up to about one buffer's delay, for its read. r21 and
+# r22 hung the pin on the leaf's input net itself, which stretched that net over the macro: at r22's
+# global route the leaves on the eight such nets came 0.3 to 0.45 ns after the others (a lane
+# register at 3.684 ns, against a median of 3.205 ns), the latest sinks of the tree. A driver's
+# input net keeps within the fanout limit of 8; where it has no room, the buffer is fed from the
+# leaf's input net, still beside its driver.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -14,27 +18,50 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
-proc upstream_net {inst} {
-  return [[$inst findITerm A] getNet]
+proc input_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
 }
+set sram_count 0
 foreach pin $::sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   foreach leaf $leaves {
-    set net [upstream_net $leaf]
-    if {[llength [$net getITerms]] > 8} {
-      continue
-    }
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+      set best [list $distance $leaf]
     }
   }
   if {$best eq ""} {
-    error "no register-tree net for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    error "no register-tree leaf for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
   }
-  $pin connect [lindex $best 1]
+  set leaf_net [[[lindex $best 1] findITerm A] getNet]
+  set driver [[$leaf_net getFirstOutput] getInst]
+  set feed [[$driver findITerm A] getNet]
+  if {$feed eq "NULL" || [input_loads $feed] >= 8} {
+    set feed $leaf_net
+  }
+  if {[input_loads $feed] >= 8} {
+    error "no room under the fanout limit for the clock of [[$pin getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] "clock_sram_$sram_count"]
+  set net [odb::dbNet_create $block "clock_sram_${sram_count}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM clock: [[$pin getInst] getName]/[[$pin getMTerm] getName] behind clock_sram_$sram_count,\
+    fed from [$feed getName] beside [$driver getName]"
+  incr sram_count
 }
 
 # one delay cell ahead of each forwarded-clock output pad: at the fast corner a data pad's falling
