@@ -495,9 +495,8 @@ module wfp_fit_solver #(
     logic               pair_valid;
     logic signed [27:0] triple_sum;
     logic signed [39:0] addend;
-    logic [3:0]         addend_tag;
-    logic               addend_valid;
     logic signed [39:0] accumulated;
+    logic signed [39:0] accumulate_sum;
 
     always_ff @(posedge core_clk) begin
         pair_valid <= product_valid && product_tag >= 4'd4;
@@ -509,19 +508,43 @@ module wfp_fit_solver #(
     assign triple_sum = 28'(pair_sum) + 28'(third_product);
 
     always_ff @(posedge core_clk) begin
-        addend_valid <= pair_valid;
-        addend_tag <= pair_tag;
         addend <= pair_tag[0] ? 40'(triple_sum) : (40'(triple_sum) <<< 12);
     end
 
+    // The sum that an addend goes to is decoded from the pair tag and registered beside the addend,
+    // so that the adder's input mux and each write enable start from a flop. The mux has its own
+    // copy and each sum its own write enable, kept as flops of their own in synthesis.
+    logic [3:0] pair_destination;
+    logic [3:0] accumulate_select;
+    logic [3:0] accumulate_write;
+
     always_comb begin
-        case (addend_tag[3:1])
-            3'd2: accumulated = determinant;
-            3'd3: accumulated = numerator0;
-            3'd4: accumulated = numerator1;
-            default: accumulated = numerator2;
+        case (pair_tag[3:1])
+            3'd2: pair_destination = 4'b0001;
+            3'd3: pair_destination = 4'b0010;
+            3'd4: pair_destination = 4'b0100;
+            default: pair_destination = 4'b1000;
         endcase
     end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+        accumulate_select <= pair_destination;
+    end
+
+    for (genvar destination = 0; destination < 4; destination++) begin : g_accumulate_write
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+            accumulate_write[destination] <= pair_valid && pair_destination[destination];
+        end
+    end
+
+    assign accumulated = ({40{accumulate_select[0]}} & determinant)
+        | ({40{accumulate_select[1]}} & numerator0)
+        | ({40{accumulate_select[2]}} & numerator1)
+        | ({40{accumulate_select[3]}} & numerator2);
+
+    assign accumulate_sum = accumulated + addend;
 
     always_ff @(posedge core_clk) begin
         if (busy && step == STEP_PRODUCT_ISSUE[5:0]) begin
@@ -529,13 +552,19 @@ module wfp_fit_solver #(
             numerator0 <= '0;
             numerator1 <= '0;
             numerator2 <= '0;
-        end else if (addend_valid) begin
-            case (addend_tag[3:1])
-                3'd2: determinant <= accumulated + addend;
-                3'd3: numerator0 <= accumulated + addend;
-                3'd4: numerator1 <= accumulated + addend;
-                default: numerator2 <= accumulated + addend;
-            endcase
+        end else begin
+            if (accumulate_write[0]) begin
+                determinant <= accumulate_sum;
+            end
+            if (accumulate_write[1]) begin
+                numerator0 <= accumulate_sum;
+            end
+            if (accumulate_write[2]) begin
+                numerator1 <= accumulate_sum;
+            end
+            if (accumulate_write[3]) begin
+                numerator2 <= accumulate_sum;
+            end
         end
     end
 
