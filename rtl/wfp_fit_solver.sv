@@ -48,24 +48,35 @@ module wfp_fit_solver #(
 
     logic [5:0] step;
     logic       busy;
+    logic [5:0] step_next;
+    logic       busy_next;
 
     logic [14:0] old_amp;
     logic [15:0] old_mu;
     logic [12:0] old_s;
     logic [3:0]  damping_shift;
 
+    always_comb begin
+        busy_next = busy;
+        step_next = step;
+        if (solve_start) begin
+            busy_next = 1'b1;
+            step_next = 6'd1;
+        end else if (busy && step == STEP_DONE[5:0]) begin
+            busy_next = 1'b0;
+            step_next = '0;
+        end else if (busy) begin
+            step_next = step + 6'd1;
+        end
+    end
+
     always_ff @(posedge core_clk or negedge core_pipe_rst_n) begin
         if (!core_pipe_rst_n) begin
             busy <= 1'b0;
             step <= '0;
-        end else if (solve_start) begin
-            busy <= 1'b1;
-            step <= 6'd1;
-        end else if (busy && step == STEP_DONE[5:0]) begin
-            busy <= 1'b0;
-            step <= '0;
-        end else if (busy) begin
-            step <= step + 6'd1;
+        end else begin
+            busy <= busy_next;
+            step <= step_next;
         end
     end
 
@@ -316,23 +327,37 @@ module wfp_fit_solver #(
 
     logic [3:0] issue_tag;
     logic       issue_valid;
+    logic [3:0] issue_tag_next;
+    logic       issue_valid_next;
 
     // the last issue multiplies the numerators' mantissas by the reciprocal of the determinant's
     logic [11:0] mantissa [3];
     logic [12:0] reciprocal;
 
+    // The issue is decoded from the next step and registered, so that the operand mux starts from
+    // a flop. The registers hold in every cycle what the same decode of the step gives.
     always_comb begin
-        issue_valid = 1'b0;
-        issue_tag = '0;
-        if (busy && step >= STEP_COFACTOR_ISSUE[5:0] && step < 6'(STEP_COFACTOR_ISSUE + 4)) begin
-            issue_valid = 1'b1;
-            issue_tag = 4'(step - STEP_COFACTOR_ISSUE[5:0]);
-        end else if (busy && step >= STEP_PRODUCT_ISSUE[5:0] && step < 6'(STEP_PRODUCT_ISSUE + 8)) begin
-            issue_valid = 1'b1;
-            issue_tag = 4'(step - STEP_PRODUCT_ISSUE[5:0] + 6'd4);
-        end else if (busy && step == STEP_MANTISSA_ISSUE[5:0]) begin
-            issue_valid = 1'b1;
-            issue_tag = 4'd12;
+        issue_valid_next = 1'b0;
+        issue_tag_next = '0;
+        if (busy_next && step_next >= STEP_COFACTOR_ISSUE[5:0] && step_next < 6'(STEP_COFACTOR_ISSUE + 4)) begin
+            issue_valid_next = 1'b1;
+            issue_tag_next = 4'(step_next - STEP_COFACTOR_ISSUE[5:0]);
+        end else if (busy_next && step_next >= STEP_PRODUCT_ISSUE[5:0] && step_next < 6'(STEP_PRODUCT_ISSUE + 8)) begin
+            issue_valid_next = 1'b1;
+            issue_tag_next = 4'(step_next - STEP_PRODUCT_ISSUE[5:0] + 6'd4);
+        end else if (busy_next && step_next == STEP_MANTISSA_ISSUE[5:0]) begin
+            issue_valid_next = 1'b1;
+            issue_tag_next = 4'd12;
+        end
+    end
+
+    always_ff @(posedge core_clk or negedge core_pipe_rst_n) begin
+        if (!core_pipe_rst_n) begin
+            issue_valid <= 1'b0;
+            issue_tag <= '0;
+        end else begin
+            issue_valid <= issue_valid_next;
+            issue_tag <= issue_tag_next;
         end
     end
 
