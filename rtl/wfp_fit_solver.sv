@@ -80,6 +80,20 @@ module wfp_fit_solver #(
         end
     end
 
+    // the loads of the lane sums and of the signed quotients, decoded from the next step
+    logic sum_load;
+    logic sign_load;
+
+    always_ff @(posedge core_clk or negedge core_pipe_rst_n) begin
+        if (!core_pipe_rst_n) begin
+            sum_load <= 1'b0;
+            sign_load <= 1'b0;
+        end else begin
+            sum_load <= busy_next && step_next == STEP_SUM[5:0];
+            sign_load <= busy_next && step_next == STEP_SIGN[5:0];
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         if (solve_start) begin
             old_amp <= amp;
@@ -187,7 +201,7 @@ module wfp_fit_solver #(
     logic signed [41:0] held_b2;
 
     always_ff @(posedge core_clk) begin
-        if (busy && step == STEP_SUM[5:0]) begin
+        if (sum_load) begin
             diagonal0 <= sum_h00;
             diagonal1 <= sum_h11;
             diagonal2 <= sum_h22;
@@ -699,7 +713,7 @@ module wfp_fit_solver #(
     end
 
     always_ff @(posedge core_clk) begin
-        if (busy && step == STEP_SIGN[5:0]) begin
+        if (sign_load) begin
             for (int unit = 0; unit < 3; unit++) begin
                 if (!solvable || numerator_length[unit] == 6'd0) begin
                     signed_quotient[unit] <= '0;
