@@ -279,6 +279,16 @@ The integer steps are, with ``bitlen(x)`` the number of bits of ``|x|`` (0 for 0
 ``dA`` is in amplitude units, ``dmu`` in 1/64 sample (at most two samples a step), and ``dw`` is the step of ``ln(sigma)`` in units of 1/4,096 (at most 1/8 a step).
 Twelve-bit mantissas are enough for a step of an iteration whose residual sets the result; the solver then needs 13-bit multipliers and 40-bit determinant and numerators.
 
+Three 13-bit multipliers serve the whole solve.
+They form the cofactors first, then the products of ``det`` and of each ``N_i`` with the high and low halves of the cofactors, and one 40-bit adder accumulates them into the determinant and the three numerators, one sum of three products a cycle.
+The sum that an addend goes to is decoded from its tag in the cycle before the add and registered, in one copy for the adder's input mux and one write enable for each sum.
+The multipliers' operand select and the loads of the lane sums and of the signed quotients are likewise decoded from the next step and registered.
+Each of these registers holds in every cycle what the decode that it replaced gives, so no cycle of the solve moves.
+In r22 the decode of the accumulate's tag, its fanout and the first mux gate took 1.35 ns ahead of the adder on the solver's worst path (-0.917 ns at global route, slow corner).
+In the flow's synthesis of commit ``b845d21`` the eight accumulate registers stand apart, and the solver has 11 more flip-flops than in r22's synthesis.
+The chip has 84,176 logic cells and 9,781 registers against 84,121 and 9,762, since synthesis also merged 8 fewer of the lanes' equal sample-index registers.
+Timed on the synthesized netlists alone (ABC's buffers removed and fanout repaired, no wires, slow corner), the latest arrival through the adder falls from 8.219 ns (r22) to 6.169 ns; no placed or routed figure exists yet.
+
 Ground and results
 ------------------
 

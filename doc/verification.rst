@@ -115,6 +115,25 @@ Each check failed on a version whose ``backend_busy`` was registered from the cu
 The testbench's ``fit`` run passed on it, since no record word depends on that cycle.
 The bench itself needed no change, and its workload run gives 8,182 shot cycles on both versions.
 
+Solver decodes
+--------------
+
+The solver's registered selects and loads (specification, section Solver) must keep every cycle of the solver before them, the RTL of commit ``1bcf374``.
+Two checks were run once on the RTL of commit ``b845d21`` and are not part of the repository, because they need the earlier RTL beside the new one.
+
+* A Yosys induction proof (``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over 4 steps, asynchronous resets taken as synchronous) of ``wfp_fit_solver`` against its earlier version, with two lanes.
+  All 2,665 equivalence points were proven, among them the outputs, the determinant, the three numerators and the issue tag, which is now a register.
+  The new select and enable registers need no match, because each is set from matched registers one step earlier.
+  The proof does not check the first steps after reset on their own.
+* A simulation of the chip with the earlier solver bound beside the new one on the same inputs, which compared the outputs, the determinant, the numerators and the issue tag in every core cycle after the first reset of the twelve bench runs (1,423,898 cycles, 2,883 solves) and found no difference.
+
+The proof failed on a version that sent the addends of the first numerator to the second, on one in which a write to the determinant took priority over the clear (a case that no input reaches), and on one whose load of the lane sums was registered from the current step, a cycle late.
+The simulation failed on the last of these, as did the testbench's ``workload`` and ``fit`` runs.
+The bench itself needed no change, and its workload run gives 8,182 shot cycles on both versions.
+Sign-off's gate-level simulation passed all twelve runs on the flow's synthesized netlist of ``b845d21``, from three random starts and from all ones.
+The accumulate's select and write-enable registers have no reset, like the addend, so they started from those values too.
+The final netlist of that RTL does not exist yet, so the other half of that check and the ``equiv`` and ``rtl`` checks could not run.
+
 Peak-load window
 ----------------
 
@@ -194,6 +213,7 @@ Coverage
 Sign-off's coverage check counts the lines and branches of the RTL that the twelve bench runs reach, with the instances of a module counted as one.
 Each change after RTL freeze was measured on its own: the fit control's registered decodes (commit ``fe3af78``) reached 99.2% of the lines (2,987 of 3,010) and 98.3% of the branches (1,278 of 1,300), with 30 of 30 mutants caught; the BIST register stage (commit ``03fb022``, bench of ``d235da1``) reached 2,912 of 2,935 lines and 1,243 of 1,265 branches, with 29 of 30 mutants caught.
 On the merged RTL (both changes, commit ``edee8d9`` with the sign-off crossings of the next commit) the runs reach 99.2% of the lines and 98.3% of the branches (99.233% and 98.310%), the bench passes with ``shot_cycles`` 8,182 and ``dropped_shots`` 0, and the mutant check catches 29 of 30 mutants and 18 of 20 in control logic; the three survivors are the two below and the BIST address bit inverted at a macro pin, which the BIST cannot see, since it writes every address before reading it through the same pins (``signoff run signoff/wfp_chip.toml --only lock,design,bench,mutants,coverage -j 3``).
+With the solver's registered selects and loads (commit ``b845d21``) the runs reach 3,000 of 3,023 lines (99.239%) and 1,288 of 1,310 branches (98.321%), as many unreached as before, and the mutant check catches 29 of 30 mutants and 18 of 20 in control logic, with the same three survivors (``signoff run signoff/wfp_chip.toml --only lock,design,bench,mutants,coverage -j 2``).
 The RTL of commit ``309933c`` (unchanged until ``c94aa55``) gave 99.2% of the lines (2,925 of 2,948) and 98.3% of the branches (1,241 of 1,263), with the same 23 lines unreached.
 Before the ``limits`` run and the last two shots of the ``fit`` run were added, the same check gave 98.7% of the lines and 97.1% of the branches.
 Four exclusions in the sign-off configuration leave out code that no input reaches, each with its reason.
