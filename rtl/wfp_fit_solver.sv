@@ -48,24 +48,49 @@ module wfp_fit_solver #(
 
     logic [5:0] step;
     logic       busy;
+    logic [5:0] step_next;
+    logic       busy_next;
 
     logic [14:0] old_amp;
     logic [15:0] old_mu;
     logic [12:0] old_s;
     logic [3:0]  damping_shift;
 
+    always_comb begin
+        busy_next = busy;
+        step_next = step;
+        if (solve_start) begin
+            busy_next = 1'b1;
+            step_next = 6'd1;
+        end else if (busy && step == STEP_DONE[5:0]) begin
+            busy_next = 1'b0;
+            step_next = '0;
+        end else if (busy) begin
+            step_next = step + 6'd1;
+        end
+    end
+
     always_ff @(posedge core_clk or negedge core_pipe_rst_n) begin
         if (!core_pipe_rst_n) begin
             busy <= 1'b0;
             step <= '0;
-        end else if (solve_start) begin
-            busy <= 1'b1;
-            step <= 6'd1;
-        end else if (busy && step == STEP_DONE[5:0]) begin
-            busy <= 1'b0;
-            step <= '0;
-        end else if (busy) begin
-            step <= step + 6'd1;
+        end else begin
+            busy <= busy_next;
+            step <= step_next;
+        end
+    end
+
+    // the loads of the lane sums and of the signed quotients, decoded from the next step
+    logic sum_load;
+    logic sign_load;
+
+    always_ff @(posedge core_clk or negedge core_pipe_rst_n) begin
+        if (!core_pipe_rst_n) begin
+            sum_load <= 1'b0;
+            sign_load <= 1'b0;
+        end else begin
+            sum_load <= busy_next && step_next == STEP_SUM[5:0];
+            sign_load <= busy_next && step_next == STEP_SIGN[5:0];
         end
     end
 
@@ -176,7 +201,7 @@ module wfp_fit_solver #(
     logic signed [41:0] held_b2;
 
     always_ff @(posedge core_clk) begin
-        if (busy && step == STEP_SUM[5:0]) begin
+        if (sum_load) begin
             diagonal0 <= sum_h00;
             diagonal1 <= sum_h11;
             diagonal2 <= sum_h22;
@@ -316,23 +341,37 @@ module wfp_fit_solver #(
 
     logic [3:0] issue_tag;
     logic       issue_valid;
+    logic [3:0] issue_tag_next;
+    logic       issue_valid_next;
 
     // the last issue multiplies the numerators' mantissas by the reciprocal of the determinant's
     logic [11:0] mantissa [3];
     logic [12:0] reciprocal;
 
+    // The issue is decoded from the next step and registered, so that the operand mux starts from
+    // a flop. The registers hold in every cycle what the same decode of the step gives.
     always_comb begin
-        issue_valid = 1'b0;
-        issue_tag = '0;
-        if (busy && step >= STEP_COFACTOR_ISSUE[5:0] && step < 6'(STEP_COFACTOR_ISSUE + 4)) begin
-            issue_valid = 1'b1;
-            issue_tag = 4'(step - STEP_COFACTOR_ISSUE[5:0]);
-        end else if (busy && step >= STEP_PRODUCT_ISSUE[5:0] && step < 6'(STEP_PRODUCT_ISSUE + 8)) begin
-            issue_valid = 1'b1;
-            issue_tag = 4'(step - STEP_PRODUCT_ISSUE[5:0] + 6'd4);
-        end else if (busy && step == STEP_MANTISSA_ISSUE[5:0]) begin
-            issue_valid = 1'b1;
-            issue_tag = 4'd12;
+        issue_valid_next = 1'b0;
+        issue_tag_next = '0;
+        if (busy_next && step_next >= STEP_COFACTOR_ISSUE[5:0] && step_next < 6'(STEP_COFACTOR_ISSUE + 4)) begin
+            issue_valid_next = 1'b1;
+            issue_tag_next = 4'(step_next - STEP_COFACTOR_ISSUE[5:0]);
+        end else if (busy_next && step_next >= STEP_PRODUCT_ISSUE[5:0] && step_next < 6'(STEP_PRODUCT_ISSUE + 8)) begin
+            issue_valid_next = 1'b1;
+            issue_tag_next = 4'(step_next - STEP_PRODUCT_ISSUE[5:0] + 6'd4);
+        end else if (busy_next && step_next == STEP_MANTISSA_ISSUE[5:0]) begin
+            issue_valid_next = 1'b1;
+            issue_tag_next = 4'd12;
+        end
+    end
+
+    always_ff @(posedge core_clk or negedge core_pipe_rst_n) begin
+        if (!core_pipe_rst_n) begin
+            issue_valid <= 1'b0;
+            issue_tag <= '0;
+        end else begin
+            issue_valid <= issue_valid_next;
+            issue_tag <= issue_tag_next;
         end
     end
 
@@ -495,9 +534,8 @@ module wfp_fit_solver #(
     logic               pair_valid;
     logic signed [27:0] triple_sum;
     logic signed [39:0] addend;
-    logic [3:0]         addend_tag;
-    logic               addend_valid;
     logic signed [39:0] accumulated;
+    logic signed [39:0] accumulate_sum;
 
     always_ff @(posedge core_clk) begin
         pair_valid <= product_valid && product_tag >= 4'd4;
@@ -509,19 +547,43 @@ module wfp_fit_solver #(
     assign triple_sum = 28'(pair_sum) + 28'(third_product);
 
     always_ff @(posedge core_clk) begin
-        addend_valid <= pair_valid;
-        addend_tag <= pair_tag;
         addend <= pair_tag[0] ? 40'(triple_sum) : (40'(triple_sum) <<< 12);
     end
 
+    // The sum that an addend goes to is decoded from the pair tag and registered beside the addend,
+    // so that the adder's input mux and each write enable start from a flop. The mux has its own
+    // copy and each sum its own write enable, kept as flops of their own in synthesis.
+    logic [3:0] pair_destination;
+    logic [3:0] accumulate_select;
+    logic [3:0] accumulate_write;
+
     always_comb begin
-        case (addend_tag[3:1])
-            3'd2: accumulated = determinant;
-            3'd3: accumulated = numerator0;
-            3'd4: accumulated = numerator1;
-            default: accumulated = numerator2;
+        case (pair_tag[3:1])
+            3'd2: pair_destination = 4'b0001;
+            3'd3: pair_destination = 4'b0010;
+            3'd4: pair_destination = 4'b0100;
+            default: pair_destination = 4'b1000;
         endcase
     end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+        accumulate_select <= pair_destination;
+    end
+
+    for (genvar destination = 0; destination < 4; destination++) begin : g_accumulate_write
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+            accumulate_write[destination] <= pair_valid && pair_destination[destination];
+        end
+    end
+
+    assign accumulated = ({40{accumulate_select[0]}} & determinant)
+        | ({40{accumulate_select[1]}} & numerator0)
+        | ({40{accumulate_select[2]}} & numerator1)
+        | ({40{accumulate_select[3]}} & numerator2);
+
+    assign accumulate_sum = accumulated + addend;
 
     always_ff @(posedge core_clk) begin
         if (busy && step == STEP_PRODUCT_ISSUE[5:0]) begin
@@ -529,13 +591,19 @@ module wfp_fit_solver #(
             numerator0 <= '0;
             numerator1 <= '0;
             numerator2 <= '0;
-        end else if (addend_valid) begin
-            case (addend_tag[3:1])
-                3'd2: determinant <= accumulated + addend;
-                3'd3: numerator0 <= accumulated + addend;
-                3'd4: numerator1 <= accumulated + addend;
-                default: numerator2 <= accumulated + addend;
-            endcase
+        end else begin
+            if (accumulate_write[0]) begin
+                determinant <= accumulate_sum;
+            end
+            if (accumulate_write[1]) begin
+                numerator0 <= accumulate_sum;
+            end
+            if (accumulate_write[2]) begin
+                numerator1 <= accumulate_sum;
+            end
+            if (accumulate_write[3]) begin
+                numerator2 <= accumulate_sum;
+            end
         end
     end
 
@@ -645,7 +713,7 @@ module wfp_fit_solver #(
     end
 
     always_ff @(posedge core_clk) begin
-        if (busy && step == STEP_SIGN[5:0]) begin
+        if (sign_load) begin
             for (int unit = 0; unit < 3; unit++) begin
                 if (!solvable || numerator_length[unit] == 6'd0) begin
                     signed_quotient[unit] <= '0;
