@@ -69,7 +69,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # timing-driven global placement: the worst paths of r22 at global route run through wires that
 # placement spread without regard to slack (review table, row F2)
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# not routability-driven: its cell inflation (+9.5% in r23) spread the band's units over the upper
+# SRAM strip, where r23's worst path at global route crossed the strip three times through its 60 um
+# channel; global route used 22% of its resources with no overflow in r22 and r23
+export GPL_ROUTABILITY_DRIVEN = 0
 # the zones are sized for a density of 0.70; at 0.60 the placer spread the band's units over the
 # strips (run record r11)
 export PLACE_DENSITY = 0.70
