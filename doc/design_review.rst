@@ -125,13 +125,13 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - Layer capacitance for the global-route estimates set against sign-off's extraction (times 1.10 on Metal2-3 and 1.40 on Metal4-5 at the slow corner: median delay ratio 1.026 on r19's worst 200 endpoints, from 0.878); repair at global route on them; detailed routing starts only within 0.2 ns of met (``GRT_GATE_NS``).
      - run record r21 (correlation table); the global-route gate
-     - in part: on r21 (RTL of freeze) global route read -0.594 ns and the routed chip -0.810 ns on 43 endpoints (r19: -2.773 ns on 133); the estimates match the extraction at the median within 5% on r19 and r21 (1.026, 1.049) but not path by path (p10 to p90 0.96 to 1.14 on r21); the gate stopped r21 and r22 (-1.069 ns, datapath logic depth); still open
+     - in part: on r21 (RTL of freeze) global route read -0.594 ns and the routed chip -0.810 ns on 43 endpoints (r19: -2.773 ns on 133); the estimates match the extraction at the median within 5% on r19 and r21 (1.026, 1.049) but not path by path (p10 to p90 0.96 to 1.14 on r21); the gate stopped r21 and r22 (-1.069 ns, datapath logic depth). r22's depth came mostly from synthesis: synth's own ABC pass rebuilt the adders' carry networks as chains (a 40-bit accumulate 28 cells deep), and without it (``SYNTH_ARGS = -noabc``) and with the north-east blockage closed down to the upper strip, r25 (the current RTL) read -0.294 ns at global route on 14 endpoints, outside the gate by 0.094 ns (run record r23); still open
    * - F2
      - A control decode on a long wire: the fit control's lanes-idle decode (``sg13g2_nor4_2``) drove 246 fF across the fit band, 37 of the 78 failing paths through the lower strip's channel, and the repair gave up on it (RSZ-0075).
      - serious
      - Every decode that leaves the fit control comes from a flop, one kept copy per consumer, computed from the next state so that no cycle moves (RTL change after freeze, ``fe3af78``).
      - bench, coverage and mutants on the merged RTL; a same-cycle equivalence proof against the old RTL (not committed)
-     - fixed in the RTL: r22's global-route misses hold no fit-control path (171 endpoints, all in the lanes, the solver and the matched filter); no routed or sign-off figure yet
+     - fixed in the RTL: r22's global-route misses hold no fit-control path (171 endpoints, all in the lanes, the solver and the matched filter), nor do r25's (14). Timing-driven global placement judged at placement (run record r23): before repair -2.097 ns on 33 endpoints with it, -4.878 ns on 1,024 without it (r24, r24b); it is on
    * - F3
      - The BIST bus across the core: ``frame_bank0``'s BIST address pins saw 2.104 ns of slew for 0.595. The ECO's repair had buffered the net with a ``sg13g2_buf_1`` (``load_slew17251``) sized on the first routes' nominal wires; routed again, that buffer drove both of the macro's BIST address pins over the new wire.
      - serious
@@ -147,9 +147,9 @@ Every fix below is in the specification; the last column names the test or run t
    * - F5
      - Skew from both ends: BIST read registers behind the capture gate at 2.405 ns, a framer flop behind one of the ECO's far-sink buffers at 3.099 ns; the own check read nominal wires and registers only.
      - serious
-     - Far registers become leaves of their own beside the old leaf, at the same depth; SRAM clock pins join one stage above the leaf instead of two; a clock gate whose registers run more than 0.15 ns early gets buffers ahead of it; the own check reads sign-off's slow-corner wires over every ``core_clk`` sink, SRAM clock pins included (r19 there: 3.192 ns, 0.719 ns).
+     - Far registers become leaves of their own beside the old leaf, at the same depth; SRAM clock pins join one stage above the leaf instead of two, each behind a buffer of its own beside the leaf's driver; a clock gate whose registers run more than 0.15 ns early gets buffers ahead of it; the own check reads sign-off's slow-corner wires over every ``core_clk`` sink, SRAM clock pins included (r19 there: 3.192 ns, 0.719 ns).
      - ``make check-clock-tree`` after sign-off
-     - in part: r21 reads 3.178 ns and 0.689 ns over every sink (r19: 3.192, 0.719 on sign-off's wires), four BIST read registers behind the capture gate earliest at 2.490 ns, the rest within 0.571 ns; r22 moves those registers behind gates of their own; still open
+     - in part: r21 reads 3.178 ns and 0.689 ns over every sink (r19: 3.192, 0.719 on sign-off's wires), four BIST read registers behind the capture gate earliest at 2.490 ns, the rest within 0.571 ns; r22 moves those registers behind gates of their own. The SRAM clock pins now have a buffer each beside the leaf's driver, since hanging them on the leaves' input nets stretched those nets over the macros and made their leaves the latest sinks (r22 at global route: 3.684 ns against a median of 3.205 ns); r25 at the tree stage: registers 3.121 ns / 0.373 ns, SRAM clock pins 2.785 to 2.940 ns (placement parasitics); still open
    * - F6
      - The power window: sign-off averaged the whole workload, reset, configuration and search included.
      - moderate
@@ -173,4 +173,4 @@ Every fix below is in the specification; the last column names the test or run t
      - moderate
      - ``make flight-lines``: the worst 300 paths' flight lines and the nets through each strip's passages, before any floorplan change.
      - run record r19, section on where the failing paths run
-     - measured on r19: 78 failing paths cross the lower strip (43% of the total negative slack), 37 of them on the decode of F2; keep the blockage, the channels and the macro order; the zones are the lever (about 60 um of height from the framer zone to the band), not yet tried
+     - measured on r19: 78 failing paths cross the lower strip (43% of the total negative slack), 37 of them on the decode of F2; keep the blockage, the channels and the macro order; the zones are the lever (about 60 um of height from the framer zone to the band), not yet tried. r23's and r24's worst paths ran through solver multiplier cells in rows that the north-east blockage left open (18 um above ``filt_bank0``) and in the 60 um strip along the north edge; the blockage now reaches down to the strip's lower macro and the north strip has a soft blockage (``16e546a``; r25: the solver's worst at global route -0.138 ns, from -2.301 ns in r23)

@@ -718,7 +718,7 @@ Timing
 ------
 
 Register to register at the slow corner: 8.333 ns less 0.25 ns of uncertainty, 5% derate and setup leave about 7.3 ns of logic.
-SRAM read to register: 6.36 ns (512x16) or 5.2 ns (others) plus wire, with the SRAM clock pins balanced up to about one clock buffer's delay early (about 0.3 ns until r19, which the skew limit over every ``core_clk`` sink did not leave room for; r21: 2.619 to 2.805 ns, against registers from 2.490 ns).
+SRAM read to register: 6.36 ns (512x16) or 5.2 ns (others) plus wire, with the SRAM clock pins balanced up to about one clock buffer's delay early (about 0.3 ns until r19, which the skew limit over every ``core_clk`` sink did not leave room for; r21: 2.619 to 2.805 ns, against registers from 2.490 ns; r25 at the tree stage: 2.785 to 2.940 ns, against registers from 2.748 ns).
 The digitizer data must meet 4.5 ns after ``dig_clk`` at the pad, with data allowed to change at the clock edge, so its hold is repaired on the inputs.
 Outputs are launched on ``dig_clk`` and timed against ``out_clk`` at its pad, 4.0 ns (``out_data``, ``out_valid``) and 5.0 ns (``dig_gate``) before the next edge.
 An output pad with 10 pF takes about 4.1 ns, the same for data and the forwarded clock.
@@ -817,7 +817,7 @@ Clock tree
 
 The core clock enters at the southwest pad and runs on a trunk of seven ``sg13g2_buf_16`` stages, 350 um apart, north along the west edge of the core and then east to its middle, where the tree builder starts the register tree (``flow/clock_trunk.tcl``).
 The trunk is built before the tree and kept from repair; the tree builder is given its nets by name, so that it leaves the trunk alone.
-The SRAM clock pins are held off the tree builder, whose own macro tree clocked them 0.9 to 1.4 ns ahead of the registers (run records r07 and r08), and after the tree each joins the register tree one stage above the leaf nearest to it, about one buffer's delay ahead of the registers for their read (``flow/cts_post.tcl``); two stages above, as until r19, put them 0.28 ns ahead of the registers' median and the spread over every ``core_clk`` sink over 0.6 ns (run record r21: 2.619 to 2.805 ns for the SRAM pins one stage above, against 2.497 to 2.623 ns on r19).
+The SRAM clock pins are held off the tree builder, whose own macro tree clocked them 0.9 to 1.4 ns ahead of the registers (run records r07 and r08), and after the tree each gets a buffer of its own, placed beside the driver of the leaf nearest to it and fed from that driver's input net, so that it sees one buffer and its own wire where the registers see two buffers: about one buffer's delay ahead of the registers for their read (``flow/cts_post.tcl``). Two stages above the leaf, as until r19, put them 0.28 ns ahead of the registers' median and the spread over every ``core_clk`` sink over 0.6 ns (run record r21: 2.619 to 2.805 ns for the SRAM pins one stage above, against 2.497 to 2.623 ns on r19); hung on the leaf's input net itself (r21, r22), they stretched that net over the macro and made its leaves the latest sinks (run record r23). r25 at the tree stage, on placement parasitics: SRAM clock pins 2.785 to 2.940 ns, registers 2.748 to 3.121 ns.
 The dig root mux takes ``core_clk`` from the trunk stage nearest to it, so that in ``mbist`` and ``shift`` the dig tree behind the mux ends near the time of the core tree instead of a whole tree later.
 The dig and spi roots get their trees from the mux outputs, and each macro's BIST stage clock from its gate.
 A tree root that drives more than eight loads, the kit's fanout limit, which binds clock nets too, gets a buffer of its own cell for each group of at most eight loads, grouped by position, so that every load gains the same stage (the spi root drove 16 in r16; ``flow/cts_post.tcl``).
