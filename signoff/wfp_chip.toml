@@ -141,12 +141,12 @@ reason = "in mbist mode the bus's input registers stay in reset, since dig_pipe_
 
 [[crossing]]
 scheme = "static"
-from = ["raw_bank0.u_bist.macro_bist_en", "raw_bank0.u_bist.macro_write", "raw_bank0.u_bist.macro_addr", "raw_bank0.u_bist.macro_din",
-        "raw_bank1.u_bist.macro_bist_en", "raw_bank1.u_bist.macro_write", "raw_bank1.u_bist.macro_addr", "raw_bank1.u_bist.macro_din",
-        "frame_bank0.u_bist.macro_bist_en", "frame_bank0.u_bist.macro_read", "frame_bank0.u_bist.macro_addr",
-        "frame_bank1.u_bist.macro_bist_en", "frame_bank1.u_bist.macro_read", "frame_bank1.u_bist.macro_addr"]
+from = ["raw_bank0.u_bist.macro_write", "raw_bank0.u_bist.macro_addr", "raw_bank0.u_bist.macro_din",
+        "raw_bank1.u_bist.macro_write", "raw_bank1.u_bist.macro_addr", "raw_bank1.u_bist.macro_din",
+        "frame_bank0.u_bist.macro_read", "frame_bank0.u_bist.macro_addr",
+        "frame_bank1.u_bist.macro_read", "frame_bank1.u_bist.macro_addr"]
 modes = ["func"]
-reason = "the BIST register stage beside each bank holds its reset and its clock gate stays closed in functional mode; in mbist mode the bank clocks are core_clk"
+reason = "the BIST register stage beside each bank holds its reset and its clock gate stays closed in functional mode; in mbist mode the bank clocks are core_clk. The stage's macro_bist_en drives only the macros' BIST_EN pins, which Liberty times against the BIST clock pins on core_clk, so it starts no crossing (sign-off r25s)"
 
 [[coverage.exclude]]
 module = "wfp_fit_control"
