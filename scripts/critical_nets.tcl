@@ -22,10 +22,17 @@ sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(SPEF)] 1]
 read_spef $::env(SPEF)
 sta::set_path_divider /
 
-# one path to each failing setup endpoint
-set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
+# one path to each setup endpoint within CRITICAL_SLACK_NS of failing (0.5 ns unless set): the paths
+# that the fill's coupling could make fail. Until r25 every layout had failing paths, and the bound
+# took those alone; r25 met setup, so the margin stands in for the sign of the slack
+set margin 0.5
+if {[info exists ::env(CRITICAL_SLACK_NS)] && $::env(CRITICAL_SLACK_NS) ne ""} {
+  set margin $::env(CRITICAL_SLACK_NS)
+}
+set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $margin]
 if {[llength $paths] == 0} {
-  puts "CRITICAL NETS FAIL: no setup path with negative slack"
+  puts "CRITICAL NETS FAIL: no setup path within $margin ns of failing"
   exit 1
 }
 
