@@ -125,7 +125,7 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - Layer capacitance for the global-route estimates set against sign-off's extraction (times 1.10 on Metal2-3 and 1.40 on Metal4-5 at the slow corner: median delay ratio 1.026 on r19's worst 200 endpoints, from 0.878); repair at global route on them; detailed routing starts only within 0.2 ns of met (``GRT_GATE_NS``).
      - run record r21 (correlation table); the global-route gate
-     - in part: on r21 (RTL of freeze) global route read -0.594 ns and the routed chip -0.810 ns on 43 endpoints (r19: -2.773 ns on 133); the estimates match the extraction at the median within 5% on r19 and r21 (1.026, 1.049) but not path by path (p10 to p90 0.96 to 1.14 on r21); the gate stopped r21 and r22 (-1.069 ns, datapath logic depth). r22's depth came mostly from synthesis: synth's own ABC pass rebuilt the adders' carry networks as chains (a 40-bit accumulate 28 cells deep), and without it (``SYNTH_ARGS = -noabc``) and with the north-east blockage closed down to the upper strip, r25 (the current RTL) read -0.294 ns at global route on 14 endpoints, outside the gate by 0.094 ns (run record r23); still open
+     - in part: on r21 (RTL of freeze) global route read -0.594 ns and the routed chip -0.810 ns on 43 endpoints (r19: -2.773 ns on 133); the estimates match the extraction at the median within 5% on r19 and r21 (1.026, 1.049) but not path by path (p10 to p90 0.96 to 1.14 on r21); the gate stopped r21 and r22 (-1.069 ns, datapath logic depth). r22's depth came mostly from synthesis: synth's own ABC pass rebuilt the adders' carry networks as chains (a 40-bit accumulate 28 cells deep), and without it (``SYNTH_ARGS = -noabc``) and with the north-east blockage closed down to the upper strip, r25 (the current RTL) read -0.294 ns at global route on 14 endpoints, outside the gate by 0.094 ns, and its routed chip met setup at sign-off (r25s, before the ECO: +0.031 ns); the gate read pessimistic there, where on r21 it read optimistic (run record r23); in part, the ECO's result not yet judged
    * - F2
      - A control decode on a long wire: the fit control's lanes-idle decode (``sg13g2_nor4_2``) drove 246 fF across the fit band, 37 of the 78 failing paths through the lower strip's channel, and the repair gave up on it (RSZ-0075).
      - serious
@@ -137,7 +137,7 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - A register stage beside each macro for the BIST request, write data and returned word, with its own clock gate; ``mbist_done`` one cycle later (RTL change after freeze, ``03fb022``).
      - bench ``mbist`` (exact cycle of ``mbist_done``); gate-level ``mbist`` at sign-off
-     - fixed in the RTL, bench passes (``mbist_done`` at core cycle 10,251); no layout of it routed yet, so the slew figure stays r19's (172 pins)
+     - fixed: bench passes (``mbist_done`` at core cycle 10,251); sign-off r25s, the first routed layout of it, has no slew or capacitance miss at any corner and passes the gate-level BIST
    * - F4
      - Repairs undone by a second routing: the ECO's buffers met 436 fF after the whole chip was routed again.
      - serious
@@ -149,7 +149,7 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - Far registers become leaves of their own beside the old leaf, at the same depth; SRAM clock pins join one stage above the leaf instead of two, each behind a buffer of its own beside the leaf's driver; a clock gate whose registers run more than 0.15 ns early gets buffers ahead of it; the own check reads sign-off's slow-corner wires over every ``core_clk`` sink, SRAM clock pins included (r19 there: 3.192 ns, 0.719 ns).
      - ``make check-clock-tree`` after sign-off
-     - in part: r21 reads 3.178 ns and 0.689 ns over every sink (r19: 3.192, 0.719 on sign-off's wires), four BIST read registers behind the capture gate earliest at 2.490 ns, the rest within 0.571 ns; r22 moves those registers behind gates of their own. The SRAM clock pins now have a buffer each beside the leaf's driver, since hanging them on the leaves' input nets stretched those nets over the macros and made their leaves the latest sinks (r22 at global route: 3.684 ns against a median of 3.205 ns); r25 at the tree stage: registers 3.121 ns / 0.373 ns, SRAM clock pins 2.785 to 2.940 ns (placement parasitics); still open
+     - in part: r21 reads 3.178 ns and 0.689 ns over every sink (r19: 3.192, 0.719 on sign-off's wires), four BIST read registers behind the capture gate earliest at 2.490 ns, the rest within 0.571 ns; r22 moves those registers behind gates of their own. The SRAM clock pins now have a buffer each beside the leaf's driver, since hanging them on the leaves' input nets stretched those nets over the macros and made their leaves the latest sinks (r22 at global route: 3.684 ns against a median of 3.205 ns); r25 at the tree stage: registers 3.121 ns / 0.373 ns, SRAM clock pins 2.785 to 2.940 ns (placement parasitics); on r25s's routed database, on sign-off's slow-corner wires, insertion 3.065 ns and skew 0.584 ns over every ``core_clk`` sink: PASS, before the ECO (which adds hold buffers, not clock buffers); to be seen again on the closing run
    * - F6
      - The power window: sign-off averaged the whole workload, reset, configuration and search included.
      - moderate
@@ -167,7 +167,7 @@ Every fix below is in the specification; the last column names the test or run t
      - moderate
      - The closure's last run is ``make signoff`` on a clean clone with no step by hand.
      - the closing run's record
-     - open: r21 and r22 ran steps by hand (run record r21); no closing run yet
+     - open: r21 to r25 ran steps by hand (run records r21 and r23); no closing run yet
    * - F9
      - The floorplan's north-east is closed to logic while nets detour round both strips.
      - moderate

@@ -65,3 +65,63 @@ What the runs show
 * Timing-driven global placement, judged at placement as row F2 of the review table asks: before repair -2.097 ns on 33 endpoints against -4.878 ns on 1,024 without it (r24, r24b); after repair -0.248 against -0.057 ns, both on solver paths that the spill decided. It stays on; its global placement takes 2 min 40 s against 32 s.
 * r25's worst path at global route is a lane multiplier (``e_5`` to ``gn_6``: nine ``xor2_1`` and ``xnor2_1`` in a row, 0.27 to 0.32 ns each, then the final adder): logic depth, not wires. The lane's latency leaves two cycles under the specification's 12 (``LANE_ACC_LATENCY`` is 10), which a pipeline stage there could use; not tried.
 * Each SRAM clock pin behind its own buffer: at r25's tree stage (placement parasitics) the SRAM clock pins lie at 2.785 to 2.940 ns, the earliest 0.037 ns after the earliest register, and the register skew is 0.373 ns (r22: 0.453 ns, with the pins on the leaves' input nets).
+
+r25 past the gate: detailed route, ECO and sign-off r25s
+=========================================================
+
+r25's detailed route ran by hand past the gate (``build/r25c.sh``, not committed; eight threads): 12,672 violations after the first pass, none after the last, 25 min.
+Its stage timing on the flow's extraction, scaled as sign-off scales it (``r25_5_route_timing_summary.txt``): setup met at the slow corner, hold -0.152 ns slow (4 endpoints) and -0.189 ns fast (35).
+The route-stage database was then copied to variant r25s, whose last stage ran by hand with the commands of the final recipe (``do-finish``, the seal ring, ``do-gds``, ``flow/fill.py``), and sign-off judged it: ``signoff run signoff/wfp_chip.toml -D variant=r25s --out build/signoff/r25s -j 8`` at ``16e546a`` (36 min, LVS the longest), while the ECO stage ran on r25 (``make eco FLOW_VARIANT=r25``, six threads).
+``r25s_signoff_summary.txt`` holds the tool's lines, ``r25s_worst_setup_func_slow.txt`` the worst ``core_clk`` path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r21 before its ECO (sign-off r21)
+     - r25 before its ECO (sign-off r25s)
+   * - setup, slow corner, ``func`` and ``mbist``
+     - -0.8105 ns, 37 endpoints
+     - **+0.0309 ns**, met; worst lane 1's ``jm_7[1]`` to ``staged_h01[13]``
+   * - hold
+     - -0.0165 ns fast, 4 endpoints
+     - -0.1517 ns slow (3 endpoints), -0.0895 ns fast (34), all at SRAM address and data inputs, worst ``u_framer.frame0_a_addr[4]`` to ``frame_bank0``; the ECO's hold repair had not run
+   * - slew, capacitance
+     - 9 pins; none
+     - met at every corner
+   * - fanout
+     - met
+     - 2 pins: the level-1 buffers of ``filt_bank0``'s BIST stage tree drive 16 (fixed in the tree stage by ``58a104c``; not yet in a layout)
+   * - antenna
+     - 149 nets
+     - 149 nets (worst ratio 401.6 on Metal4); the ECO's antenna rounds had not run
+   * - parasitics
+     - pass
+     - 1 of 108,650 nets with partial parasitics (``net27363``, a ``sg13g2_buf_1`` to seven gates, routed); not looked into
+   * - crossings
+     - pass
+     - 15 of 16: the static entry of the BIST stages named four ``macro_bist_en`` registers that start no crossing (they drive only BIST_EN pins, timed against the BIST clocks on ``core_clk``); taken out of the entry in ``3af749a``
+   * - DRC, LVS, equivalence, gate-level bench, mutants, coverage, clocks, sdc
+     - pass
+     - pass
+   * - IR drop, power (peak-load window)
+     - 1.188% (whole run); 122.3 mW
+     - pass, 0.358%; 123.7 mW
+   * - clock-pin slew, typical corner
+     - 77.7 ps
+     - 110.7 ps
+   * - routing top layer
+     - open (``tool:`` row)
+     - open (``tool:`` row)
+   * - record
+     - fails against r19's figures
+     - fails against r19's figures (run without ``--record``)
+
+The setup and slew rows of ``signoff/pending`` were removed, since sign-off r25s found nothing failing under them.
+
+Own checks on r25s (``make -k own-checks own-checks-bad FLOW_VARIANT=r25s``; ``r25s_own_checks.txt``): clock tree PASS, insertion 3.065 ns and skew 0.584 ns over every ``core_clk`` sink on sign-off's slow-corner wires, SRAM clock pins 2.598 to 2.867 ns (the first pass of the review's case 5); electromigration PASS (31.01% at 1.25 times, a Metal1 rail segment of VSS); utilization PASS (60.65%); signal layers, scan enables, supply links, peak window and power report PASS; four-state check PASS (its ``mbist`` run ends with ``mbist_fail`` at 1, as on r11's netlist); scan chains and their shift FAIL, cannot check: placement repair had removed ``u_pad_ring.scan_out_driver_7`` after stitching (kept since ``58a104c``); views FAIL at first, since the by-hand last stage wrote none, then PASS on the views written by ``make write-views FLOW_VARIANT=r25s``; fill coupling could not run, since it took the failing paths alone and none fails (it now takes the paths within 0.5 ns of failing: 19.8% of the 50 longest nets' capacitance, 49.6% on one); the bad cases of the scan shift and of the interface timing failed for the same two reasons.
+``make power-report`` on r25s (``r25s_power_report.txt``, ``r25s_VDD_drop.png``): static drop 0.328% (VDD) and 0.358% (VSS) at the window's power, 0.411% and 0.447% at 1.25 times.
+
+The ECO stage on r25: round 1 changed 308 cells (repair to the 0.2 ns setup aim and 111 hold buffers) and drew every wire again along the kept global routes; on its own routes it read -0.227 ns and 49 slew and capacitance misses, so a second round ran (136 cells). No sign-off has judged its result at this record's commit.
+
+Pictures: ``r25s_routed.png`` (cells and macros) and ``r25s_grid_clock.png`` (the power grid and the clock nets) of r25s's final database.

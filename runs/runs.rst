@@ -258,3 +258,33 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - not run
      - synthesis 3.523 mm2 with the macros (r19: 3.487)
      - not counted; 2,321 buffers at global route
+   * - r23
+     - ``edee8d9``; the flow of ``e29fdb9`` (synthesis without synth's ABC pass, timing-driven placement, SRAM clock pins behind buffers of their own)
+     - global route; stopped by the gate
+     - met after the tree; -2.301 at global route (estimates), solver multiplier cells north of the upper strip
+     - -19.7 at global route
+     - met at global route
+     - none, 22.1% used
+     - not run
+     - synthesis 3.563 mm2 with the macros
+     - 2,279 buffers at global route's repair_design
+   * - r24, r24b
+     - ``bc9ac3b`` (the solver's registered selects); the flow of ``3d1511e`` (no routability inflation); r24b not timing-driven
+     - tree stage; stopped by hand
+     - -0.248 and -0.057 after placement repair; -2.555 and -1.732 after the tree (the same solver spill)
+     -
+     -
+     -
+     - not run
+     -
+     -
+   * - r25, r25b
+     - ``bc9ac3b``; the flow of ``16e546a`` (the north-east blockage down to the upper strip's lower macro, the north strip soft); r25b routability-driven
+     - r25: routed past the gate by hand, ECO; r25b: global route, stopped by the gate
+     - met after the tree; -0.294 (r25b -0.315) at global route (estimates); r25 routed and extracted as sign-off scales it: met
+     - -1.42 at global route; 0 routed
+     - routed: -0.152 slow, -0.189 fast (35 endpoints), before the ECO
+     - none, 20.5% used
+     - clean at sign-off r25s (route stage, before the ECO): setup +0.031 ns, hold -0.152 ns, 149 antenna nets
+     - 1.627 placed (sign-off r25s)
+     - 86,765 at synthesis; 1,875 buffers at global route's repair_design
