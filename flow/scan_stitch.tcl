@@ -120,6 +120,3 @@ proc scan_stitch {} {
 # the drivers are kept from buffer removal up to here (flow/scan_keep.tcl), and joined now
 unset_dont_touch [get_cells *.scan_out_driver_*]
 scan_stitch
-# and kept from the repairs after it, whose buffer removal took u_pad_ring.scan_out_driver_7 out of
-# r25 (the scan check found the chain's end without its driver)
-set_dont_touch [get_cells *.scan_out_driver_*]

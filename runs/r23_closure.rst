@@ -119,7 +119,7 @@ The route-stage database was then copied to variant r25s, whose last stage ran b
 
 The setup and slew rows of ``signoff/pending`` were removed, since sign-off r25s found nothing failing under them.
 
-Own checks on r25s (``make -k own-checks own-checks-bad FLOW_VARIANT=r25s``; ``r25s_own_checks.txt``): clock tree PASS, insertion 3.065 ns and skew 0.584 ns over every ``core_clk`` sink on sign-off's slow-corner wires, SRAM clock pins 2.598 to 2.867 ns (the first pass of the review's case 5); electromigration PASS (31.01% at 1.25 times, a Metal1 rail segment of VSS); utilization PASS (60.65%); signal layers, scan enables, supply links, peak window and power report PASS; four-state check PASS (its ``mbist`` run ends with ``mbist_fail`` at 1, as on r11's netlist); scan chains and their shift FAIL, cannot check: placement repair had removed ``u_pad_ring.scan_out_driver_7`` after stitching (kept since ``58a104c``); views FAIL at first, since the by-hand last stage wrote none, then PASS on the views written by ``make write-views FLOW_VARIANT=r25s``; fill coupling could not run, since it took the failing paths alone and none fails (it now takes the paths within 0.5 ns of failing: 19.8% of the 50 longest nets' capacitance, 49.6% on one); the bad cases of the scan shift and of the interface timing failed for the same two reasons.
+Own checks on r25s (``make -k own-checks own-checks-bad FLOW_VARIANT=r25s``; ``r25s_own_checks.txt``): clock tree PASS, insertion 3.065 ns and skew 0.584 ns over every ``core_clk`` sink on sign-off's slow-corner wires, SRAM clock pins 2.598 to 2.867 ns (the first pass of the review's case 5); electromigration PASS (31.01% at 1.25 times, a Metal1 rail segment of VSS); utilization PASS (60.65%); signal layers, scan enables, supply links, peak window and power report PASS; four-state check PASS (its ``mbist`` run ends with ``mbist_fail`` at 1, as on r11's netlist); scan chains and their shift FAIL, cannot check: placement repair had removed ``u_pad_ring.scan_out_driver_7`` after stitching (keeping it by dont_touch stopped placement's repair with RSZ-3006, so that was taken back; open); views FAIL at first, since the by-hand last stage wrote none, then PASS on the views written by ``make write-views FLOW_VARIANT=r25s``; fill coupling could not run, since it took the failing paths alone and none fails (it now takes the paths within 0.5 ns of failing: 19.8% of the 50 longest nets' capacitance, 49.6% on one); the bad cases of the scan shift and of the interface timing failed for the same two reasons.
 ``make power-report`` on r25s (``r25s_power_report.txt``, ``r25s_VDD_drop.png``): static drop 0.328% (VDD) and 0.358% (VSS) at the window's power, 0.411% and 0.447% at 1.25 times.
 
 The ECO stage on r25: round 1 changed 308 cells (repair to the 0.2 ns setup aim and 111 hold buffers) and drew every wire again along the kept global routes; on its own routes it read -0.227 ns and 49 slew and capacitance misses, so a second round ran (136 cells). No sign-off has judged its result at this record's commit.
