@@ -938,7 +938,7 @@ On r19's layout (run r19 fill) the fill took 6.4 minutes and 5.2 GB on two threa
      - 40.34%
      - 25 to 70%
 
-The extraction does not read the GDS fill, so ``make fill-coupling`` bounds what fill adds to the nets of the failing setup paths.
+The extraction does not read the GDS fill, so ``make fill-coupling`` bounds what fill adds to the nets of the setup paths within 0.5 ns of failing (r25s: 19.8% of the 50 longest nets' capacitance together, 49.6% on one of them).
 It takes each fill shape as grounded, which can only give more capacitance than floating fill, and counts, along each edge of a net's wire, the fill within 2.52 um on the same layer (the rules' largest spacing) at the rules' per-side coupling for the nearest fill's distance band, and the fill on the layers above and below, over the wire and 1 um to each side, at the full rise that a plane there gives in the rules.
 On r19's layout the 50 nets with the most wire on those paths gained at most 617 fF on their 5,145 fF (12.0%), and at most 29.6% on one net (``net5427``, 24.8 of 84.0 fF, mostly on Metal2 and Metal3); the nets of the worst path gained at most 19.7%.
 This is an upper limit, and no timing run has yet read the fill.

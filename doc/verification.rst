@@ -403,7 +403,7 @@ It reads the signal wires from the DEF's regular nets, as the fill script does, 
 ``tests/cases/fill_bad`` holds a 300 um chip (``layout.py`` draws it with a pad cell, a bond pad, an SRAM, a row of standard cells and the wires of ``routes.def``); ``make check-fill-bad`` fills it with ``flow/fill.py``, which must pass, then adds a Metal2 box inside the pad cell, a Metal3 box 0.3 um from a signal wire and an Activ square over the row, which must fail with one line for each.
 Density is not judged here, since the kit's deck in sign-off's DRC judges it.
 
-``make fill-coupling`` is a measurement, not a check: it writes the bound of the capacitance that fill adds to the nets of the failing setup paths (see the plan's fill section) and fails only when it cannot run.
+``make fill-coupling`` is a measurement, not a check: it writes the bound of the capacitance that fill adds to the nets of the setup paths within 0.5 ns of failing (``CRITICAL_SLACK_NS``; the failing paths alone until r25s, which had none; see the plan's fill section) and fails only when it cannot run.
 
 ``scripts/check_utilization.py`` sums the standard cells by group (logic, buffers, clock tree, antenna, taps and fill, from the masters and the tree builder's instance names) and the macros, and divides the cells other than fill and decap, plus the macros, by the core box.
 The limit is 70% unless ``--max`` gives another, and local placement density is not judged.
