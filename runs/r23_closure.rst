@@ -125,3 +125,42 @@ Own checks on r25s (``make -k own-checks own-checks-bad FLOW_VARIANT=r25s``; ``r
 The ECO stage on r25: round 1 changed 308 cells (repair to the 0.2 ns setup aim and 111 hold buffers) and drew every wire again along the kept global routes; on its own routes it read -0.227 ns and 49 slew and capacitance misses, so a second round ran (136 cells). No sign-off has judged its result at this record's commit.
 
 Pictures: ``r25s_routed.png`` (cells and macros) and ``r25s_grid_clock.png`` (the power grid and the clock nets) of r25s's final database.
+
+r25 after its ECO: sign-off's timing, electrical and antenna checks (r25q)
+==========================================================================
+
+The ECO stage on r25 ran both rounds (``make eco FLOW_VARIANT=r25``, six threads, 1 h 52 min with three detailed routes): round 1 changed 308 cells and read -0.227 ns with 49 slew and capacitance misses on its own routes, round 2 changed 136 cells; its antenna round left no violation (``r25_eco_rounds.txt``, ``r25_5_4_eco_timing_summary.txt``: -0.028 ns on one endpoint, hold met at both corners, on the flow's scaled extraction).
+The last stage's steps then ran by hand on it (``build/r25e.sh``, not committed), and sign-off's timing, electrical, antenna, parasitics, clock, corner and constraint checks ran alone on its final database as soon as it was written: ``signoff run signoff/wfp_chip.toml -D variant=r25 --only slack,electrical,antenna,parasitics,clocks,corners,sdc,constrained --out build/signoff/r25q -j 6`` at ``42b0b17`` (5 min; ``r25q_signoff_summary.txt``). The whole sign-off of that database had not ended at this record's commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r25s (before the ECO)
+     - r25q (after the ECO)
+   * - setup, slow corner, ``func`` and ``mbist``
+     - +0.031 ns
+     - -0.028 ns on one endpoint: ``raw_bank1.u_macro/B_DOUT[4]`` to ``raw_bank1.u_bist.read_data[4]``, an SRAM read into the BIST stage
+   * - hold, every corner
+     - -0.152 ns slow, -0.089 ns fast
+     - met
+   * - antenna
+     - 149 nets
+     - none
+   * - slew
+     - met
+     - met
+   * - capacitance
+     - met
+     - 2 pins at the slow corner (``fanout38212/X`` 344.2 fF, ``fanout38231/X`` 331.3 fF, 300 allowed), 1 at the typical corner: buffers that the ECO's repair left over their limit
+   * - fanout
+     - 2 clock buffer pins at 16
+     - the same (fixed in the tree stage by ``58a104c``, not yet in a layout)
+   * - parasitics
+     - ``net27363`` partial
+     - ``net27363`` partial, after every wire was drawn again twice; not looked into
+   * - clocks, corners, constraints, sdc
+     - pass
+     - pass
+
+The ECO took the route stage's 149 antenna nets and every hold miss away and kept setup within 0.03 ns of met, but its second round left one SRAM read path and two of its own fanout buffers over their limits; the review's case 4 (repairs undone by a second routing) is smaller than on r21 (-0.409 ns and 66 misses after one round) but not closed.

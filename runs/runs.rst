@@ -280,10 +280,10 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      -
    * - r25, r25b
      - ``bc9ac3b``; the flow of ``16e546a`` (the north-east blockage down to the upper strip's lower macro, the north strip soft); r25b routability-driven
-     - r25: routed past the gate by hand, ECO; r25b: global route, stopped by the gate
-     - met after the tree; -0.294 (r25b -0.315) at global route (estimates); r25 routed and extracted as sign-off scales it: met
+     - r25: routed past the gate by hand, ECO (both rounds), sign-off r25s of the route stage, sign-off r25q (timing, electrical, antenna alone) after the ECO; r25b: global route, stopped by the gate
+     - met after the tree; -0.294 (r25b -0.315) at global route (estimates); r25 routed: met; sign-off r25s +0.031; after the ECO -0.028 (one endpoint, r25q)
      - -1.42 at global route; 0 routed
-     - routed: -0.152 slow, -0.189 fast (35 endpoints), before the ECO
+     - r25s -0.152 slow, -0.089 fast; after the ECO met (r25q)
      - none, 20.5% used
      - clean at sign-off r25s (route stage, before the ECO): setup +0.031 ns, hold -0.152 ns, 149 antenna nets
      - 1.627 placed (sign-off r25s)
