@@ -53,6 +53,25 @@ proc split_root {root} {
   return $groups
 }
 
+# every clock buffer (sg13g2_buf_*) that drives more than Liberty's fanout limit of 8 gets a buffer
+# of its own cell for each group of its loads (split_root); the tree stage runs it after the tree,
+# and the ECO stage ahead of each repair, on what the earlier stages left. Returns the count of new
+# buffers.
+proc split_clock_buffers {} {
+  set split 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      incr split [split_root $inst]
+    }
+  }
+  puts "clock fanout: $split buffers added under clock buffers that drove more than 8 loads"
+  return $split
+}
+
 # far register clock pins as tree leaves of their own: each group of sinks over max_um from their
 # leaf buffer (at most eight, within group_um of the first) leaves that net and gets a buffer of the
 # leaf's own cell beside it, driven from the leaf's input net, so that the group keeps the leaf's

@@ -82,7 +82,9 @@ export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_keep.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# repair_timing at placement leaves chains of rebuffer cells on some paths; a hook takes them out
+# repair_timing at placement leaves chains of rebuffer cells on some paths; a hook takes them out.
+# The scan-out drivers are kept through that repair, and freed by the hook after it
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scan_keep.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/unbuffer.tcl
 
 # the root muxes select clocks ahead of any reference pin, where report_checks -from never ends

@@ -112,23 +112,14 @@ cluster_far_clock_sinks 200 60
 balance_clock_gates core_clk 0.15 sg13g2_buf_4 6
 
 # Liberty's fanout limit of 8 over every clock buffer of the tree: the tree builder left the level-1
-# buffers of filt_bank0's BIST stage tree driving 16 loads each (sign-off r25s), so every clock
-# buffer that drives more than 8 gets a buffer of its own cell for each group of its loads
-set split 0
-foreach inst [$block getInsts] {
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-    continue
-  }
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    incr split [split_root $inst]
-  }
-}
-puts "clock fanout: $split buffers added under clock buffers that drove more than 8 loads"
+# buffers of filt_bank0's BIST stage tree driving 16 loads each (sign-off r25s)
+split_clock_buffers
 
 global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# the scan-out drivers are kept through the setup repair; flow/unbuffer.tcl frees them
+source [file join [file dirname [info script]] scan_keep.tcl]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -9,7 +9,9 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # extracted wires at each corner as sign-off scales them
 source [file join [file dirname [info script]] extract.tcl]
-extract_corners $::env(RESULTS_DIR)/5_4_eco_before
+source [file join [file dirname [info script]] clock_buffers.tcl]
+set ::eco_spef $::env(RESULTS_DIR)/5_4_eco_before
+extract_corners $::eco_spef
 
 proc net_signature {net} {
   set pins {}
@@ -43,6 +45,19 @@ proc eco_round {round} {
   remove_fillers
   global_route -start_incremental
 
+  # the nets that the repair makes have no extracted wires, and without an estimate they read as
+  # wireless: r25's second round drove 344 and 331 fF, over 300, from two sg13g2_buf_1 that its fanout
+  # repair had given loads up to 900 um apart. So every net is estimated from its placement first,
+  # and the extracted wires are read back over the estimates; the repair estimates the nets that it
+  # changes again from their placement
+  estimate_parasitics -placement
+  read_spef -corner slow ${::eco_spef}_slow.spef
+  read_spef -corner fast ${::eco_spef}_fast.spef
+
+  # Liberty's fanout limit of 8 over every clock buffer, for what the tree stage left over it
+  # (r25's filt_bank0 BIST stage tree: two buffers at 16)
+  split_clock_buffers
+
   # r19's repair reached -0.196 ns on the first routes and -0.893 ns after the chip was routed again,
   # where a nor4_2 drove 0.221 pF in 2.31 ns and 1,400 nets carried over 0.1 pF; so the repair holds
   # each driver to 30% of its Liberty capacitance limit (0.09 pF at drive 1), which buffers the long
@@ -50,7 +65,11 @@ proc eco_round {round} {
   set ::env(CAP_MARGIN) 70
   set ::env(SETUP_SLACK_MARGIN) 0.2
   repair_design_helper
+  # the scan-out drivers are kept through the setup repair only: placement's repair_design stopped
+  # on a kept driver (RSZ-3006)
+  source [file join [file dirname [info script]] scan_keep.tcl]
   repair_timing_helper
+  unset_dont_touch [get_cells *.scan_out_driver_*]
 
   # only the new and resized cells move
   foreach inst [$block getInsts] {
@@ -133,19 +152,41 @@ proc eco_round {round} {
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 }
 
-# a second round repairs on the routes that the first one produced, if the wires extracted again as
-# sign-off scales them still miss setup at the slow corner or a driver's limits
-eco_round 1
-extract_corners $::env(RESULTS_DIR)/5_4_eco_round1
-set slack 0.0
-foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1] {
-  set slack [expr {min($slack, [$end slack])}]
+# a further round repairs on the routes that the last one produced, while the wires extracted again
+# as sign-off scales them still miss setup or hold, or a driver's limits; at most three rounds, each
+# about 50 minutes on r25 at eight threads
+proc eco_misses {} {
+  set setup 0.0
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1] {
+    set setup [expr {min($setup, [$end slack])}]
+  }
+  set hold 0.0
+  foreach end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set hold [expr {min($hold, [$end slack])}]
+  }
+  # the output pads' own pins face the 10 pF board load, over their Liberty limits by design
+  # (sign-off holds their load to the delay tables' range): they are not counted
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [utl::redirectStringEnd]
+  set drv 0
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line] && ![string match "u_pad_ring.pad_*" [lindex $line 0]]} {
+      incr drv
+    }
+  }
+  return [list $setup $hold $drv]
 }
-set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco after round 1: worst setup slack [format %.3f [expr {$slack * 1e9}]] ns, $drv slew and capacitance misses"
-if {$slack < 0 || $drv > 0} {
-  eco_round 2
-  extract_corners $::env(RESULTS_DIR)/5_4_eco_round2
+for {set round 1} {1} {incr round} {
+  eco_round $round
+  set ::eco_spef $::env(RESULTS_DIR)/5_4_eco_round$round
+  extract_corners $::eco_spef
+  lassign [eco_misses] setup hold drv
+  puts "eco after round $round: worst setup slack [format %.3f [expr {$setup * 1e9}]] ns, worst hold slack\
+    [format %.3f [expr {$hold * 1e9}]] ns, $drv slew, capacitance and fanout misses"
+  if {($setup >= 0 && $hold >= 0 && $drv == 0) || $round == 3} {
+    break
+  }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_4_eco_drv.rpt
 report_worst_slack -max > $::env(REPORTS_DIR)/5_4_eco_wns.rpt

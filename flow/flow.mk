@@ -23,7 +23,7 @@ CTS_KEY := $(call stage_key,$(PLACE_KEY),flow/config_cts.mk flow/clock_trunk.tcl
   flow/clock_buffers.tcl)
 ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/config_route.mk flow/grt_pre.tcl flow/grt_post.tcl \
   flow/layer_rc.tcl flow/route_filler.tcl)
-ECO_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco.tcl flow/extract.tcl)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco.tcl flow/extract.tcl flow/order_wires.py)
 FINAL_KEY := $(call stage_key,$(ECO_KEY),flow/flow.mk flow/fill.py flow/def_nets.py)
 
 .PHONY: synth floorplan place cts route final views eco place-timing place-image place-early \
@@ -75,11 +75,13 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
 	touch $@
 
 # repair after routing, on extracted wires; the ECO starts from the route stage's own database, so
-# that it can run again, and its result becomes the routed database that the last stage reads
+# that it can run again, and its result becomes the routed database that the last stage reads, with
+# every wire ordered again from its shapes for the extraction
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	openroad -python -exit flow/order_wires.py $(FLOW_RESULTS)/5_route.odb
 	$(STAGE_TIMING) RUN_LOG_NAME_STEM=5_4_timing REPORT_STAGE=5_4_eco
 	touch $@
 

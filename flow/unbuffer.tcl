@@ -29,3 +29,6 @@ if {[llength $chained] > 0} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# the scan-out drivers, kept through the setup repair (flow/scan_keep.tcl), are free again
+unset_dont_touch [get_cells *.scan_out_driver_*]
