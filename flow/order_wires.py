@@ -16,7 +16,9 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: order_wires.py DATABASE")
     path = sys.argv[1]
-    design = Design(Tech())
+    # the Tech object must outlive the design: a temporary one is freed, and readDb then crashes
+    tech = Tech()
+    design = Design(tech)
     design.readDb(path)
     block = design.getBlock()
     if block is None:
