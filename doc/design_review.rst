@@ -143,7 +143,7 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - The ECO keeps the global routes of the nets it did not touch and routes along them, then repairs a second time on its own extracted routes. A detailed route that kept the untouched nets' wires read 347,000 violations at 60% of its first pass on r19 (run e20), against 17,824 for a fresh route, so the wires themselves are drawn again.
      - ECO stage of r21 and r22
-     - in part: r21's ECO changed 245 cells after repair at global route; its repair reached -0.218 ns and read -0.409 ns with 66 slew and capacitance misses on its own routes, so the second round is needed; r21 did not finish it; the detailed route keeping untouched wires failed (e20). r25's ECO ran both rounds: -0.227 ns and 49 misses after round 1, then at sign-off's timing, electrical and antenna checks (r25q) -0.028 ns on one endpoint, hold met, no antenna net, two of its buffers over the capacitance limit; still open
+     - in part: r21's ECO changed 245 cells after repair at global route; its repair reached -0.218 ns and read -0.409 ns with 66 slew and capacitance misses on its own routes, so the second round is needed; r21 did not finish it; the detailed route keeping untouched wires failed (e20). r25's ECO ran both rounds: -0.227 ns and 49 misses after round 1, then at sign-off's timing, electrical and antenna checks (r25q) -0.028 ns on one endpoint, hold met, no antenna net, two of its buffers over the capacitance limit; r25t (one more round on that result, by hand) met setup (+0.036 ns) and hold (+0.045 ns) at the whole sign-off, which then failed ``routing`` on min-area markers that the wire-ordering step after the ECO had made (removed at the commit after ``778ba0a``, run record r26); still open
    * - F5
      - Skew from both ends: BIST read registers behind the capture gate at 2.405 ns, a framer flop behind one of the ECO's far-sink buffers at 3.099 ns; the own check read nominal wires and registers only.
      - serious

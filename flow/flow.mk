@@ -23,7 +23,7 @@ CTS_KEY := $(call stage_key,$(PLACE_KEY),flow/config_cts.mk flow/clock_trunk.tcl
   flow/clock_buffers.tcl)
 ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/config_route.mk flow/grt_pre.tcl flow/grt_post.tcl \
   flow/layer_rc.tcl flow/route_filler.tcl)
-ECO_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco.tcl flow/extract.tcl flow/order_wires.py)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco.tcl flow/extract.tcl)
 FINAL_KEY := $(call stage_key,$(ECO_KEY),flow/flow.mk flow/fill.py flow/def_nets.py)
 
 .PHONY: synth floorplan place cts route final views eco place-timing place-image place-early \
@@ -75,13 +75,15 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
 	touch $@
 
 # repair after routing, on extracted wires; the ECO starts from the route stage's own database, so
-# that it can run again, and its result becomes the routed database that the last stage reads, with
-# every wire ordered again from its shapes for the extraction
+# that it can run again, and its result becomes the routed database that the last stage reads. The
+# router's wires are kept as it wrote them: odb's orderWires, run over every net of r25t's result to
+# join one net's loose path for the extraction, dropped every min-area patch (sign-off r25t: 15,636
+# Metal2 Min_Area markers, and on the flow's gcd example 727 Min Area and 533 Short markers of the
+# router's own check where there were none), so it is no longer run
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
-	openroad -python -exit flow/order_wires.py $(FLOW_RESULTS)/5_route.odb
 	$(STAGE_TIMING) RUN_LOG_NAME_STEM=5_4_timing REPORT_STAGE=5_4_eco
 	touch $@
 

@@ -288,3 +288,23 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - clean at sign-off r25s (route stage, before the ECO): setup +0.031 ns, hold -0.152 ns, 149 antenna nets
      - 1.627 placed (sign-off r25s)
      - 86,765 at synthesis; 1,875 buffers at global route's repair_design
+   * - r25t
+     - ``bc9ac3b``; r25's ECO result through one ECO round of ``32f0817`` (by hand), then the wire ordering, the last stage and the whole sign-off
+     - sign-off: SIGNOFF FAIL (routing, drc, record)
+     - +0.036 at sign-off
+     -
+     - +0.045 at sign-off
+     -
+     - routing: 18,431 Min_Area markers (the wire ordering) and 9 Metal2 spacing; kit deck M2.a 1, M2.b 4
+     - 1.634 (sign-off)
+     -
+   * - r26
+     - ``bc9ac3b``; the flow of ``778ba0a`` (layer RC set on r25, the ECO's second pass), from synthesis on the new build machine, seven threads
+     - route stage; its ECO (without the wire ordering) not ended at this record
+     - -0.951 after placement repair (``out_clk`` only); met after the tree; -0.154 at global route (estimates); met routed
+     - -0.622 at global route
+     - -0.081 slow, -0.070 fast routed
+     -
+     - router's count 0; 182 antenna pins
+     -
+     - 179,980 with the macros at synthesis (before buffer removal)

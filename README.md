@@ -18,6 +18,8 @@ At freeze, 52% starting utilization (2.041 mm2 of cells and macros at the floorp
 What failed there is the ECO stage's work or has its fix committed since: hold at SRAM address and data inputs (-0.152 ns slow, 34 endpoints at the fast corner), 149 antenna nets, one net with partial parasitics (`net27363`, routed), two clock buffers of a BIST stage tree at fanout 16 (fixed in the tree stage, `58a104c`, not yet in a layout), a crossing entry that named four registers that start no crossing (fixed in `3af749a`), the scan-out driver of chain 7 removed by placement repair (open: keeping it by dont_touch after stitching stopped placement's repair, RSZ-3006, in a CI rehearsal), and the `record` check, whose recorded figures are r19's.
 The path there: r22 (the RTL of `edee8d9`) read -1.069 ns at global route; without synth's own ABC pass, which had rebuilt the adders' carry networks as chains, r23 met timing after the tree; r23 and r24 then lost up to 2.3 ns on solver multiplier cells placed north of the upper SRAM strip, in rows that the north-east blockage left open; closing them (r25) gave -0.294 ns at global route and a routed chip that met setup on the flow's scaled extraction and at sign-off.
 r25's global route was 0.094 ns outside the gate, and its detailed route ran past it by hand. Its ECO stage then ran both rounds; sign-off's timing, electrical and antenna checks alone on the result (r25q) read hold met at every corner and no antenna net, setup -0.028 ns on one SRAM read into a BIST stage register, capacitance over on two of the ECO's own buffers (344 and 331 fF for 300), and the same fanout and parasitics items as r25s; the whole sign-off of that database had not ended at this commit.
+r25t then took r25's ECO result through one more ECO round by hand (setup +0.021 ns, hold and slew, capacitance and fanout met on its own extraction) and the whole sign-off: **SIGNOFF FAIL**, 27 checks passed, setup +0.036 ns and hold +0.045 ns, parasitics, electrical, fanout and antenna passed, but `routing` (15,636 Metal2, 2,103 Metal3 and 692 Metal4 Min_Area markers, 9 Metal2 spacing), `drc` (M2.a once, M2.b four times) and `record` (not run with `--record`) failed. The Min_Area markers came from the step that ordered every net's wire for the extraction (`flow/order_wires.py`, `32f0817`): odb's orderWires leaves out every patch that the router drew, as the flow's small `gcd` example shows (727 Min Area and 533 Short markers of the router's own check after it, none before); that step is taken out at this commit ([runs/r26_closure.rst](runs/r26_closure.rst)).
+r26, the route stage of the flow of `778ba0a` from synthesis on a newly laid build machine, met setup routed and left hold at -0.081 ns and 182 antenna pins for the ECO; its ECO had not ended at this commit.
 Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze).
 Open: timing closure (after r25's ECO: setup -0.028 ns on one endpoint, two capacitance and two fanout pins, one net's parasitics; the closing clean-clone `make signoff`), the power and test analyses and hand-off notes at the closing run, and release 1.0; each figure below names its run.
 The runs table is in [runs/runs.rst](runs/runs.rst).
@@ -26,17 +28,17 @@ The runs table is in [runs/runs.rst](runs/runs.rst).
 |---|---|---|---|
 | shot of six components, ten sweeps, two lanes | at most 10,000 core cycles | 8,182 | sign-off r25s (RTL `bc9ac3b`); r19 the same |
 | dropped shots at 10 kHz | 0 | 0 | as above |
-| setup, slow corner | no negative slack in any mode | +0.031 ns in `func` and `mbist` before r25's ECO (worst a lane's `jm_7` to `staged_h01`); -0.028 ns on one endpoint after it (`raw_bank1` read into its BIST stage); r19 after its ECO -1.622 ns (300 endpoints) | sign-off r25s; r25q (`--only` timing, electrical, antenna); r19 |
-| max slew and capacitance, slow corner | within Liberty's limits | met at every corner before the ECO; after it slew met, capacitance over on 2 pins (the ECO's `fanout38212` and `fanout38231`, 344 and 331 fF for 300); r19: 172 and 31 | sign-off r25s; r25q |
-| hold, all corners | no negative slack | met after r25's ECO; before it -0.152 ns slow, -0.089 ns fast at SRAM inputs; removal and recovery met | r25q; sign-off r25s |
+| setup, slow corner | no negative slack in any mode | +0.031 ns in `func` and `mbist` before r25's ECO (worst a lane's `jm_7` to `staged_h01`); -0.028 ns on one endpoint after it (`raw_bank1` read into its BIST stage); +0.036 ns after a further ECO round by hand (r25t, whose sign-off failed on routing); r19 after its ECO -1.622 ns (300 endpoints) | sign-off r25s; r25q (`--only` timing, electrical, antenna); sign-off r25t; r19 |
+| max slew and capacitance, slow corner | within Liberty's limits | met at every corner before the ECO; after it slew met, capacitance over on 2 pins (the ECO's `fanout38212` and `fanout38231`, 344 and 331 fF for 300); met after r25t's round (`electrical` and `fanout` passed); r19: 172 and 31 | sign-off r25s; r25q; sign-off r25t |
+| hold, all corners | no negative slack | met after r25's ECO; +0.045 ns after r25t's round; before it -0.152 ns slow, -0.089 ns fast at SRAM inputs; removal and recovery met | r25q; sign-off r25t; sign-off r25s |
 | core clock insertion from the pad / skew | at most 3.5 ns / 0.6 ns | 3.065 ns / 0.584 ns over every `core_clk` sink on sign-off's slow-corner wires (PASS); r19 3.192 / 0.719 ns (FAIL) | own check on r25s; r19 |
 | clock-pin slew, typical corner | at most 150 ps | 110.7 ps | sign-off r25s |
 | static IR drop per core rail | 1.6% at peak-load power (2% at 1.25 times) | 0.328% on VDD, 0.358% on VSS over the peak-load window; 0.411% and 0.447% at 1.25 times, with every supply pad linked to its ring (r19, linked only east and west: 1.186% and 1.155%) | sign-off `ir` and `make power-report` on r25s ([runs/r23_closure/r25s_power_report.txt](runs/r23_closure/r25s_power_report.txt)); r19 |
 | electromigration | under 70% of the DC limit at 1.25 times the peak-load power | 31.01% at worst (a Metal1 rail segment of VSS) | own check on r25s, peak window |
 | scan chains | eight, lengths within 10% | eight of 1,159 or 1,160 flops on r19, every chain shifting clean; r25s could not be checked: placement repair removed the scan-out driver of chain 7 (open) | r19; own check on r25s |
 | memory BIST on all eight macros | passes on the final netlist | passes (sign-off `gatesim`), the BIST stage's RTL included | sign-off r25s |
-| DRC and LVS of the GDS | clean | clean (the kit's extra DRC rules left out; the I/O cells' own Pad.fR markers aside), with the fill | sign-off r25s; r19, r21 |
-| antenna | no net over the ratio | none after r25's ECO (149 before it) | r25q; sign-off r25s |
+| DRC and LVS of the GDS | clean | clean (the kit's extra DRC rules left out; the I/O cells' own Pad.fR markers aside), with the fill, on the route-stage database; after r25t's ECO round DRC failed (M2.a once, M2.b four times) and `routing` failed on min-area markers of the wire ordering | sign-off r25s; sign-off r25t; r19, r21 |
+| antenna | no net over the ratio | none after r25's ECO (149 before it) and after r25t's round | r25q; sign-off r25t; sign-off r25s |
 | power | | 123.7 mW over the workload's peak-load window (r19: 122.8 mW) | sign-off `power` on r25s |
 | die area | at most 7,296,000 um2 | 7,295,401 um2 (2,701 um square) | floorplan of every run since r08 |
 | cells | about 32,000 | 86,765 logic cells and 9,823 registers at synthesis (1.627 mm2 of standard cells placed, 60.65% utilization); 83,175 at freeze | sign-off r25s; r01, r08, r19 |
@@ -81,11 +83,14 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-Sign-off r25s (RTL `bc9ac3b`, the flow of `16e546a`, r25's database before its ECO) is the last run that sign-off judged; [runs/r23_closure.rst](runs/r23_closure.rst) has its record and `signoff/pending` keeps only the `tool:` row (the setup and slew rows went, since nothing failed under them).
+Sign-off r25t (r25's ECO result through one more ECO round of `32f0817`, by hand) is the last run that sign-off judged, and failed on `routing`, `drc` and `record` ([runs/r26_closure.rst](runs/r26_closure.rst)); sign-off r25s (RTL `bc9ac3b`, the flow of `16e546a`, r25's database before its ECO) is the last that passed `routing`; [runs/r23_closure.rst](runs/r23_closure.rst) has its record and `signoff/pending` keeps only the `tool:` row (the setup and slew rows went, since nothing failed under them).
 The flow has changed since (`58a104c`: the tree stage's fanout split; `3af749a`: the crossing entry), so `make signoff` at this commit builds a layout that no sign-off run has judged; it stops at the global-route gate unless that stage comes within `GRT_GATE_NS` (0.2 ns) of met, and r25 missed the gate by 0.094 ns (-0.294 ns) while its routed chip met setup by 0.031 ns at sign-off: the global-route estimates read pessimistic on this netlist (on r21's they read 0.2 ns optimistic).
 
-- r25's ECO (both rounds) took away every hold miss and antenna net of r25s, but on its own routes left setup at -0.028 ns on one SRAM read (`raw_bank1` `B_DOUT[4]` into its BIST stage) and two of its fanout buffers over the capacitance limit (r25q); the repair is still partly undone when the ECO draws the wires again (review case 4). The whole sign-off of the ECO's database did not end before this commit.
-- One routed net of r25s (`net27363`, a `sg13g2_buf_1` driving seven gates) has partial parasitics at sign-off; the router reported no violation; not looked into.
+- r25's ECO (both rounds) took away every hold miss and antenna net of r25s, but on its own routes left setup at -0.028 ns on one SRAM read (`raw_bank1` `B_DOUT[4]` into its BIST stage) and two of its fanout buffers over the capacitance limit (r25q); the repair is still partly undone when the ECO draws the wires again (review case 4). One more round on that result (r25t) met setup, hold, slew, capacitance and fanout at the whole sign-off, whose `routing` then failed on the wire ordering (above).
+- One routed net of r25s (`net27363`, a `sg13g2_buf_1` driving seven gates) has partial parasitics at sign-off; the router reported no violation. Ordering every wire (`flow/order_wires.py`) joined it (r25o) but dropped every patch of the router (r25t's `routing` failure), so the ordering is out and the item is open again; OpenSTA's `report_parasitic_annotation` does not see such a net (a resistor taken out of one net's SPEF on `gcd` still read no partial driver), and the flow has no check of its own for it yet.
+- Whether r25t's nine Metal2 spacing markers and the kit deck's M2.a and M2.b markers also came from the ordering was not shown; the next sign-off of an ECO result without it will tell.
+- No clean-clone `make signoff` has ended since the ECO stage changed (`32f0817`); the one started at `32f0817` on the earlier build machine stopped in its ECO's second round with the session (after round 1: setup -0.526 ns, hold -0.107 ns, 26 slew, capacitance and fanout misses on its own extraction), so review case 8 and the `record` check stay open.
+- The build machine changed between sessions: stage times on the current one are about four times longer in detailed route (r26: 81 minutes on seven threads where the earlier machine took 21 on eight).
 - The BIST stage trees' level-1 buffers of `filt_bank0` drove 16 loads on r25s; the tree stage now splits every clock buffer over 8 (`58a104c`, seen to split exactly those two on r25's tree-stage database, not yet in a layout).
 - The scan check could not read r25s's netlist: placement repair (its buffer removal) had taken out the constant-input scan-out driver of chain 7 after stitching, so the chain's end has no driver by that name; sign-off's gate-level runs pass without it. Keeping the drivers by dont_touch after stitching made placement's `repair_design` stop on the chain-end net (RSZ-3006, in a CI rehearsal of `58a104c`), so that was taken back; open. The bad cases of the scan shift and of the interface timing failed on r25s for the same reason and for want of views at the time.
 - The review's case 8 (no step by hand in the closing run) is open: r23 to r25 ran stage by stage from scripts, r25's detailed route ran past the gate by hand, and r25s's last stage and views ran by hand.
