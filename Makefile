@@ -62,10 +62,26 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
   check-supply-links check-supply-links-bad check-fill check-fill-bad fill-coupling
 
 own-checks: check-clock-tree check-em check-utilization check-scan scan-shift xcheck-netlist check-signal-layers \
-  check-scan-enable check-views peak-window power-report check-supply-links check-fill fill-coupling
+  check-scan-enable check-views peak-window power-report check-supply-links check-fill fill-coupling check-split-nets
 own-checks-bad: check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad scan-shift-bad \
   xcheck-bad check-floorplan-bad check-signal-layers-bad check-scan-enable-bad check-views-bad pad-table-bad rc-table-bad \
-  interface-timing-bad peak-window-bad power-report-bad check-supply-links-bad timing-kit-view-bad check-fill-bad
+  interface-timing-bad peak-window-bad power-report-bad check-supply-links-bad timing-kit-view-bad check-fill-bad check-split-nets-bad
+
+# every net's resistors join all of its pins in sign-off's slow-corner extraction of the final
+# database; a via landing mid-way on another path's segment left net27363 of r25 and r26 in two
+# halves (run record r26). The bad case is a written SPEF with one such net.
+.PHONY: check-split-nets check-split-nets-bad
+check-split-nets:
+	mkdir -p $(OWN)
+	set -o pipefail; python3 scripts/spef_split_nets.py $(CLOCK_TREE_SPEF) --list $(OWN)/split_nets.txt \
+	  | tee $(OWN)/split_nets.log
+
+check-split-nets-bad:
+	mkdir -p $(OWN)
+	! python3 scripts/spef_split_nets.py tests/cases/spef_split_bad/split.spef > $(OWN)/split_nets_bad.log
+	grep -q "^split: b (2 groups)" $(OWN)/split_nets_bad.log
+	! python3 scripts/spef_split_nets.py tests/cases/spef_split_bad/no_such.spef > $(OWN)/split_nets_missing.log
+	grep -q "^spef_split_nets: FAIL" $(OWN)/split_nets_missing.log
 
 # core clock arrivals with sign-off's own slow-corner parasitics. Sign-off extracts them from its copy
 # of the final database and scales them by 1.12 in the SPEF's capacitance unit. The check fails when

@@ -82,7 +82,9 @@ The nets' DEF before and after shows why: the router writes each segment, via an
 So the incremental detailed route keeps the patches (it reads them back), and the ordering step of ``32f0817`` took them away from r25t after the ECO.
 ``flow/order_wires.py`` is removed from the ECO stage at this commit, and the router's wires go to the last stage as it wrote them.
 The reason it was there stays open: sign-off r25s read ``net27363`` (a buffer and seven gates, routed) as having partial parasitics, and ordering had joined it (r25o, ``--only parasitics``).
-OpenSTA's ``report_parasitic_annotation`` does not see such a net: on ``gcd``, with one resistor taken out of one net's SPEF, it still read no partially annotated driver, so the flow has no check of its own for it yet.
+OpenSTA's ``report_parasitic_annotation`` does not see such a net: on ``gcd``, with one resistor taken out of one net's SPEF, it still read no partially annotated driver, so that check alone cannot find it.
+``scripts/spef_split_nets.py`` (``make check-split-nets``, among the own checks; its bad case, a written SPEF, ``make check-split-nets-bad``) joins each net's nodes through its resistors: on r26's route-stage extraction (``5_route_timing_slow.spef``) it reads 107,793 nets and one split, ``net27363`` (2 groups), the same net as sign-off r25s.
+Its wire shows the cause: a Via2 at (1909.92, 1612.80) um lands mid-way on a Metal3 segment from 1908.48 to 1912.80 um of another path, with no point there for the extraction to join. Not fixed yet.
 Whether r25t's Metal2 spacing markers and the kit deck's M2.a and M2.b come from the ordering too was not shown.
 
 r26: the route stage on the new build machine

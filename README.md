@@ -87,7 +87,7 @@ Sign-off r25t (r25's ECO result through one more ECO round of `32f0817`, by hand
 The flow has changed since (`58a104c`: the tree stage's fanout split; `3af749a`: the crossing entry), so `make signoff` at this commit builds a layout that no sign-off run has judged; it stops at the global-route gate unless that stage comes within `GRT_GATE_NS` (0.2 ns) of met, and r25 missed the gate by 0.094 ns (-0.294 ns) while its routed chip met setup by 0.031 ns at sign-off: the global-route estimates read pessimistic on this netlist (on r21's they read 0.2 ns optimistic).
 
 - r25's ECO (both rounds) took away every hold miss and antenna net of r25s, but on its own routes left setup at -0.028 ns on one SRAM read (`raw_bank1` `B_DOUT[4]` into its BIST stage) and two of its fanout buffers over the capacitance limit (r25q); the repair is still partly undone when the ECO draws the wires again (review case 4). One more round on that result (r25t) met setup, hold, slew, capacitance and fanout at the whole sign-off, whose `routing` then failed on the wire ordering (above).
-- One routed net of r25s (`net27363`, a `sg13g2_buf_1` driving seven gates) has partial parasitics at sign-off; the router reported no violation. Ordering every wire (`flow/order_wires.py`) joined it (r25o) but dropped every patch of the router (r25t's `routing` failure), so the ordering is out and the item is open again; OpenSTA's `report_parasitic_annotation` does not see such a net (a resistor taken out of one net's SPEF on `gcd` still read no partial driver), and the flow has no check of its own for it yet.
+- One routed net of r25s (`net27363`, a `sg13g2_buf_1` driving seven gates) has partial parasitics at sign-off; the router reported no violation. Ordering every wire (`flow/order_wires.py`) joined it (r25o) but dropped every patch of the router (r25t's `routing` failure), so the ordering is out and the item is open again; OpenSTA's `report_parasitic_annotation` does not see such a net (a resistor taken out of one net's SPEF on `gcd` still read no partial driver), and the own check `make check-split-nets` (resistor groups in the SPEF) now finds it on r26's route-stage extraction: a Via2 lands mid-way on a Metal3 segment of another path; not fixed yet.
 - Whether r25t's nine Metal2 spacing markers and the kit deck's M2.a and M2.b markers also came from the ordering was not shown; the next sign-off of an ECO result without it will tell.
 - No clean-clone `make signoff` has ended since the ECO stage changed (`32f0817`); the one started at `32f0817` on the earlier build machine stopped in its ECO's second round with the session (after round 1: setup -0.526 ns, hold -0.107 ns, 26 slew, capacitance and fanout misses on its own extraction), so review case 8 and the `record` check stay open.
 - The build machine changed between sessions: stage times on the current one are about four times longer in detailed route (r26: 81 minutes on seven threads where the earlier machine took 21 on eight).
