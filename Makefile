@@ -9,7 +9,7 @@ include flow/flow.mk
 # the checks that every landing runs
 ci: model-test xcheck xcheck-bad formal bench place check-floorplan check-floorplan-bad place-early \
   check-scan-enable-placed check-scan-enable-bad check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad check-signal-layers-bad check-views-bad pad-table-bad rc-table-bad \
-  power-report-bad check-supply-links-bad check-fill-bad
+  power-report-bad check-supply-links-bad check-fill-bad check-split-nets-bad
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py

@@ -298,6 +298,9 @@ Own checks
    * - where the worst setup paths run, and the routed nets through each passage of the SRAM strips (figures, no limit)
      - ``make flight-lines``
      - ``make flight-lines-bad`` (a missing database, a report with no path, a cut report, an SDC that the timer refuses, a drawing with no path), on the routed database
+   * - every net's extracted resistors join all of its pins (a net in two unjoined halves reads as partial parasitics at sign-off)
+     - ``make check-split-nets``, on sign-off's slow-corner SPEF; the ECO stage runs the same script on its own extraction and routes each listed net again
+     - ``make check-split-nets-bad`` (a written SPEF with one net in two halves, and a missing file), in CI
    * - every hand-off view read back
      - ``make check-views``, after ``make views``
      - ``make check-views-bad``, in CI

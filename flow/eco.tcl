@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+set ::eco_dir [file dirname [file normalize [info script]]]
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -88,12 +89,6 @@ proc eco_round {round} {
   check_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_$round.rpt
 
-  # every signal wire goes, while the global routes of the nets that the repair did not touch stay, so
-  # that the detailed router draws those nets along the same guides as before. An incremental
-  # detailed route that kept the untouched nets' wires (only the touched nets and those on the SRAMs'
-  # and pads' off-grid pins cleared) read 347,000 violations at 60% of its first pass on r19's
-  # database (run e20 in run record r21), against 17,824 for the whole chip routed afresh, as r15's
-  # attempt had read 752,031; the router reads its own wires back wrong on this kit's grid
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -102,28 +97,42 @@ proc eco_round {round} {
       dict set changed $name 1
     }
   }
+  # the wires of the nets that the repair touched go (new nets, nets whose pins changed, and nets on a
+  # new, resized or moved cell); with ECO_REROUTE = all every signal wire goes, and the global routes of
+  # the untouched nets stay, so that the detailed router draws them along the same guides as before.
+  # Drawing every wire again undid much of the repair: r21's ECO read -0.218 ns at its repair and
+  # -0.409 ns on its own routes, and a fresh run of r26's flow read -0.526 ns after its first round
+  # (run records r21 and r26). Keeping the untouched wires had failed once, on r19's database (run e20
+  # of record r21: 346,975 violations at 60% of the first pass, with the nets on the SRAMs' and pads'
+  # pins cleared as well), for a cause not found; each antenna round of this stage has since routed
+  # incrementally on the routed chip and ended clean (r25q), and r27 tries the ECO so again
   set touched 0
+  set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
     set name [$net getName]
+    set hit 0
     if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-      incr touched
+      set hit 1
     } else {
       foreach iterm [$net getITerms] {
         if {[dict exists $changed [[$iterm getInst] getName]]} {
-          incr touched
+          set hit 1
           break
         }
       }
     }
-    if {[$net getWire] ne "NULL"} {
+    incr touched $hit
+    if {($hit || $::env(ECO_REROUTE) eq "all") && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
   puts "eco round $round: [dict size $changed] new, resized or moved cells; $touched nets touched and routed\
-    globally again, the other nets' global routes kept"
+    globally again, the other nets' global routes kept; $cleared nets' wires cleared (ECO_REROUTE\
+    $::env(ECO_REROUTE))"
 
   # filler before the router, as in the route stage
   filler_placement $::env(FILL_CELLS)
@@ -136,6 +145,7 @@ proc eco_round {round} {
   append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1] $access_args]
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  set ::eco_route_args $route_args
   detailed_route {*}$route_args
 
   # antenna rounds; each takes the filler out, since a diode needs a free site
@@ -188,6 +198,54 @@ for {set round 1} {1} {incr round} {
     break
   }
 }
+
+# nets whose extracted resistors fall apart: where the router ends one path of a net on the middle of
+# another path's segment, the extraction makes no node there and the net comes out in two unjoined
+# halves, which sign-off reads as partial parasitics (net27363 of r25 and r26, a Via2 landing mid-way
+# on a Metal3 segment; run record r26). The project's own check reads the slow corner's SPEF; each
+# net that it lists loses its wires and is routed again, with every other wire kept, and the chip is
+# extracted again; at most three passes, and a net still split is left for sign-off to report
+proc split_net_repair {} {
+  set block [ord::get_db_block]
+  set check [file join $::eco_dir .. scripts spef_split_nets.py]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set list $::env(REPORTS_DIR)/5_4_eco_split_$pass.txt
+    set status [catch {exec python3 $check ${::eco_spef}_slow.spef --list $list} out]
+    puts $out
+    if {$status == 0} {
+      return
+    }
+    if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 1} {
+      error "eco: the split-net check did not run: $out"
+    }
+    set handle [open $list]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: split net $name is not in the database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco split-net pass $pass: [llength $names] nets routed again"
+    detailed_route {*}$::eco_route_args
+    set ::eco_spef $::env(RESULTS_DIR)/5_4_eco_split$pass
+    extract_corners $::eco_spef
+  }
+  puts "eco: nets still split after three passes, listed in $list"
+}
+split_net_repair
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+lassign [eco_misses] setup hold drv
+puts "eco at the end: worst setup slack [format %.3f [expr {$setup * 1e9}]] ns, worst hold slack\
+  [format %.3f [expr {$hold * 1e9}]] ns, $drv slew, capacitance and fanout misses"
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_4_eco_drv.rpt
 report_worst_slack -max > $::env(REPORTS_DIR)/5_4_eco_wns.rpt
 
