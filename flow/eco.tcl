@@ -105,9 +105,15 @@ proc eco_round {round} {
   # (run records r21 and r26). Keeping the untouched wires had failed once, on r19's database (run e20
   # of record r21: 346,975 violations at 60% of the first pass, with the nets on the SRAMs' and pads'
   # pins cleared as well), for a cause not found; each antenna round of this stage has since routed
-  # incrementally on the routed chip and ended clean (r25q), and r27 tries the ECO so again
+  # incrementally on the routed chip and ended clean (r25q), and r27 tries the ECO so again. Nets
+  # that the global router routes again lose their wires there. The router, reading from the database
+  # wires that it drew in an earlier session, stops on the nets to the SRAMs' and pads' off-grid pins
+  # (DRT-1010, 'unsupported non-orthogonal wire', on 59 such nets in r27's first attempt; a known
+  # fault of its reader), so those nets' wires go as well; the antenna rounds, which route again in
+  # the session of a route, met no such stop in r25
   set touched 0
   set cleared 0
+  set macro_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -125,13 +131,24 @@ proc eco_round {round} {
       }
     }
     incr touched $hit
+    if {!$hit} {
+      foreach iterm [$net getITerms] {
+        set type [[[$iterm getInst] getMaster] getType]
+        if {$type eq "BLOCK" || [string match "PAD*" $type]} {
+          set hit 1
+          incr macro_nets
+          break
+        }
+      }
+    }
     if {($hit || $::env(ECO_REROUTE) eq "all") && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
   puts "eco round $round: [dict size $changed] new, resized or moved cells; $touched nets touched and routed\
-    globally again, the other nets' global routes kept; $cleared nets' wires cleared (ECO_REROUTE\
+    globally again (their wires removed by the global router), the other nets' global routes kept;\
+    $macro_nets further nets on SRAM and pad pins; $cleared nets' wires cleared (ECO_REROUTE\
     $::env(ECO_REROUTE))"
 
   # filler before the router, as in the route stage
