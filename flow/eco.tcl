@@ -97,20 +97,17 @@ proc eco_round {round} {
       dict set changed $name 1
     }
   }
-  # the wires of the nets that the repair touched go (new nets, nets whose pins changed, and nets on a
-  # new, resized or moved cell); with ECO_REROUTE = all every signal wire goes, and the global routes of
-  # the untouched nets stay, so that the detailed router draws them along the same guides as before.
-  # Drawing every wire again undid much of the repair: r21's ECO read -0.218 ns at its repair and
-  # -0.409 ns on its own routes, and a fresh run of r26's flow read -0.526 ns after its first round
-  # (run records r21 and r26). Keeping the untouched wires had failed once, on r19's database (run e20
-  # of record r21: 346,975 violations at 60% of the first pass, with the nets on the SRAMs' and pads'
-  # pins cleared as well), for a cause not found; each antenna round of this stage has since routed
-  # incrementally on the routed chip and ended clean (r25q), and r27 tries the ECO so again. Nets
-  # that the global router routes again lose their wires there. The router, reading from the database
-  # wires that it drew in an earlier session, stops on the nets to the SRAMs' and pads' off-grid pins
-  # (DRT-1010, 'unsupported non-orthogonal wire', on 59 such nets in r27's first attempt; a known
-  # fault of its reader), so those nets' wires go as well; the antenna rounds, which route again in
-  # the session of a route, met no such stop in r25
+  # every signal wire goes (ECO_REROUTE = all, the default), while the global routes of the untouched
+  # nets stay, so that the detailed router draws those nets along the same guides as before. With
+  # ECO_REROUTE = touched only the wires of the nets that the repair touched go (new nets, nets whose
+  # pins changed, nets on a new, resized or moved cell, whose wires the global router has already
+  # removed), with those of every net on an SRAM or pad pin, since the router stops on reading those
+  # back from the database (DRT-1010, 'unsupported non-orthogonal wire', on 59 such nets in r27's first
+  # attempt). That mode does not work here: in r27 (2,350 nets cleared) the first pass ended with
+  # 766,733 violations (257,265 Metal2 Min Area, 228,127 Metal3 shorts), as r19's database had in run
+  # e20 (346,975 at 60%; run record r21): the router misreads the wires that an earlier session drew
+  # (the Min Area count points to lost patches; not traced further). Drawing every wire again undoes
+  # part of the repair (r21: -0.218 ns at the repair, -0.409 ns on its own routes), hence the rounds
   set touched 0
   set cleared 0
   set macro_nets 0

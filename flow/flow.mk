@@ -23,8 +23,9 @@ CTS_KEY := $(call stage_key,$(PLACE_KEY),flow/config_cts.mk flow/clock_trunk.tcl
   flow/clock_buffers.tcl)
 ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/config_route.mk flow/grt_pre.tcl flow/grt_post.tcl \
   flow/layer_rc.tcl flow/route_filler.tcl)
-# the ECO stage routes again the nets that its repair touched (touched), or every signal net (all)
-ECO_REROUTE ?= touched
+# the ECO stage routes every signal net again (all), or only the nets that its repair touched and
+# those on SRAM and pad pins (touched, which fails on this kit's routed database: run record r27)
+ECO_REROUTE ?= all
 export ECO_REROUTE
 ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_REROUTE),flow/eco.tcl flow/extract.tcl scripts/spef_split_nets.py)
 FINAL_KEY := $(call stage_key,$(ECO_KEY),flow/flow.mk flow/fill.py flow/def_nets.py)
