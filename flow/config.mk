@@ -79,7 +79,8 @@ export PLACE_DENSITY = 0.70
 
 # scan chains are stitched by location once the cells have places, so that the placement repair
 # buffers the scan enable and the longer links
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_keep.tcl
+# each bank's BIST stage is fenced along the bank's pin edge before global placement (run record r28)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # repair_timing at placement leaves chains of rebuffer cells on some paths; a hook takes them out.

@@ -1,0 +1,77 @@
+# Each SRAM bank's BIST stage in a fence along the bank's pin edge, just outside its halo.
+#
+# The stage's request and read registers are meant to sit beside their macro (the plan's memory
+# BIST). Placed freely, raw_bank1's read registers stood 520 to 560 um south of its pins in r27, with
+# filt_bank0 between them: after the ECO's second and third rounds the worst setup path was still the
+# read of raw_bank1 into raw_bank1.u_bist.read_data[7] (-0.088 and -0.190 ns left after repair). A fence
+# holds each stage's registers and clock gate in a strip as wide as the macro, whose depth gives
+# them half its rows; the compare gates between the read and flag registers have generic names and
+# stay free. The fence is exclusive: other cells keep out of it, and repair and clock buffers, which
+# join no group, are legalised outside it.
+set block [ord::get_db_block]
+set halo_y [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 1]]
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set row_y [lindex [$first_row getOrigin] 1]
+set core [$block getCoreArea]
+set fences 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  # raw_bank1.u_macro: the stage is raw_bank1.u_bist
+  set name [$macro getName]
+  set bank [string range $name 0 [expr {[string last . $name] - 1}]]
+  set members {}
+  set area 0
+  foreach inst [$block getInsts] {
+    if {[string match "${bank}.u_bist.*" [$inst getName]]} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "bist fence: no cell of ${bank}.u_bist"
+  }
+  set box [$macro getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set rows [expr {max(4, int(ceil(2.0 * $area / $width / $row_height)))}]
+  set depth [expr {$rows * $row_height}]
+  # R0 faces its pins south and MX north
+  # on whole rows: the edge nearer the macro lies on the first row boundary outside its halo
+  set orient [$macro getOrient]
+  if {$orient eq "R0"} {
+    set edge [expr {[$box yMin] - $halo_y - $row_y}]
+    set top [expr {$row_y + int(floor(double($edge) / $row_height)) * $row_height}]
+    set bottom [expr {$top - $depth}]
+  } elseif {$orient eq "MX"} {
+    set edge [expr {[$box yMax] + $halo_y - $row_y}]
+    set bottom [expr {$row_y + int(ceil(double($edge) / $row_height)) * $row_height}]
+    set top [expr {$bottom + $depth}]
+  } else {
+    error "bist fence: $name stands $orient, neither R0 nor MX"
+  }
+  if {$bottom < [$core yMin] || $top > [$core yMax]} {
+    error "bist fence: the fence of $bank leaves the core"
+  }
+  set region [odb::dbRegion_create $block "bist_fence_$bank"]
+  $region setRegionType EXCLUSIVE
+  # and on whole sites
+  set site_width [[$first_row getSite] getWidth]
+  set row_x [lindex [$first_row getOrigin] 0]
+  set left [expr {$row_x + int(ceil(double([$box xMin] - $row_x) / $site_width)) * $site_width}]
+  set right [expr {$row_x + int(floor(double([$box xMax] - $row_x) / $site_width)) * $site_width}]
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region "bist_group_$bank"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  incr fences
+  puts "bist fence $bank: [llength $members] cells, [format %.0f [expr {$area / pow([$block getDbUnitsPerMicron], 2)}]] um2, $rows rows from\
+    y [ord::dbu_to_microns $bottom] to [ord::dbu_to_microns $top] um, x [ord::dbu_to_microns $left] to\
+    [ord::dbu_to_microns $right] um"
+}
+if {$fences != 8} {
+  error "bist fence: $fences fences, not 8"
+}
