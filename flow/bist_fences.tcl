@@ -9,7 +9,7 @@
 # stay free. The fence is exclusive: other cells keep out of it, and repair and clock buffers, which
 # join no group, are legalised outside it.
 set block [ord::get_db_block]
-set halo_y [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 1]]
+set halo_y [ord::microns_to_dbu [lindex $::env(WFP_MACRO_HALO) 1]]
 set first_row [lindex [$block getRows] 0]
 set row_height [[$first_row getSite] getHeight]
 set row_y [lindex [$first_row getOrigin] 1]

@@ -61,6 +61,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_ends.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 
 export MACRO_PLACE_HALO = 40 40
+# under a name of its own, since the placement stage erases the floorplan's variables
+export WFP_MACRO_HALO = $(MACRO_PLACE_HALO)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
