@@ -8,6 +8,12 @@
 # them half its rows; the compare gates between the read and flag registers have generic names and
 # stay free. The fence is exclusive: other cells keep out of it, and repair and clock buffers, which
 # join no group, are legalised outside it.
+#
+# The fences are drawn after global placement, which failed on them as regions (GPL-0304 in r28's
+# first try: the placer counted fixed area of the whole core against each fence and diverged). Each
+# member then moves into its fence, to the x of the macro pin that it connects to, or else to its
+# own x within the fence's span, and the detailed placement legalises both the members and the
+# cells that the fences push out.
 set block [ord::get_db_block]
 set halo_y [ord::microns_to_dbu [lindex $::env(WFP_MACRO_HALO) 1]]
 set first_row [lindex [$block getRows] 0]
@@ -64,8 +70,32 @@ foreach macro [$block getInsts] {
   set right [expr {$row_x + int(floor(double([$box xMax] - $row_x) / $site_width)) * $site_width}]
   odb::dbBox_create $region $left $bottom $right $top
   set group [odb::dbGroup_create $region "bist_group_$bank"]
+  set middle [expr {($bottom + $top) / 2}]
   foreach inst $members {
     $group addInst $inst
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $macro} {
+          lassign [$other getAvgXY] found x y
+          if {$found} {
+            lappend xs $x
+          }
+        }
+      }
+    }
+    set master [$inst getMaster]
+    if {[llength $xs] > 0} {
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+    } else {
+      set x [lindex [$inst getLocation] 0]
+    }
+    set x [expr {max($left, min($right - [$master getWidth], $x))}]
+    $inst setLocation $x [expr {$middle - [$master getHeight] / 2}]
   }
   incr fences
   puts "bist fence $bank: [llength $members] cells, [format %.0f [expr {$area / pow([$block getDbUnitsPerMicron], 2)}]] um2, $rows rows from\

@@ -81,9 +81,9 @@ export PLACE_DENSITY = 0.70
 
 # scan chains are stitched by location once the cells have places, so that the placement repair
 # buffers the scan enable and the longer links
-# each bank's BIST stage is fenced along the bank's pin edge before global placement (run record r28)
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_keep.tcl
+# each bank's BIST stage is fenced along the bank's pin edge first (run record r28)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # repair_timing at placement leaves chains of rebuffer cells on some paths; a hook takes them out.
 # The scan-out drivers are kept through that repair, and freed by the hook after it

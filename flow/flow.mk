@@ -19,7 +19,7 @@ SYNTH_KEY := $(call stage_key,synth,$(wildcard rtl/*.sv) $(FLOW_SDC) flow/config
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),flow/pad.tcl flow/macros.tcl flow/pdn.tcl flow/rows.tcl \
   flow/scan.tcl flow/scan_ends.tcl flow/tracks.tcl)
 PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/scan_keep.tcl flow/scan_stitch.tcl flow/unbuffer.tcl flow/route_layers.tcl \
-  flow/place_pre.tcl flow/bist_fences.tcl)
+  flow/place_post.tcl flow/bist_fences.tcl)
 CTS_KEY := $(call stage_key,$(PLACE_KEY),flow/config_cts.mk flow/clock_trunk.tcl flow/cts_post.tcl \
   flow/clock_buffers.tcl)
 ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/config_route.mk flow/grt_pre.tcl flow/grt_post.tcl \
