@@ -9,7 +9,7 @@ include flow/flow.mk
 # the checks that every landing runs
 ci: model-test xcheck xcheck-bad formal bench place check-floorplan check-floorplan-bad place-early \
   check-scan-enable-placed check-scan-enable-bad check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad check-signal-layers-bad check-views-bad pad-table-bad rc-table-bad \
-  power-report-bad check-supply-links-bad check-fill-bad check-split-nets-bad
+  power-report-bad check-supply-links-bad check-fill-bad check-split-nets-bad check-bist-stage-bad
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -65,7 +65,14 @@ own-checks: check-clock-tree check-em check-utilization check-scan scan-shift xc
   check-scan-enable check-views peak-window power-report check-supply-links check-fill fill-coupling check-split-nets
 own-checks-bad: check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad scan-shift-bad \
   xcheck-bad check-floorplan-bad check-signal-layers-bad check-scan-enable-bad check-views-bad pad-table-bad rc-table-bad \
-  interface-timing-bad peak-window-bad power-report-bad check-supply-links-bad timing-kit-view-bad check-fill-bad check-split-nets-bad
+  interface-timing-bad peak-window-bad power-report-bad check-supply-links-bad timing-kit-view-bad check-fill-bad check-split-nets-bad check-bist-stage-bad
+
+# the floorplan check must find the BIST stage of the bad case's raw_bank1 540 um from its pins
+.PHONY: check-bist-stage-bad
+check-bist-stage-bad:
+	mkdir -p $(OWN)
+	! python3 scripts/check_floorplan.py --facts tests/cases/floorplan_bad/floorplan.json > $(OWN)/bist_stage_bad.log
+	grep -q "^FAIL raw_bank1's BIST stage reaches 540.0 um" $(OWN)/bist_stage_bad.log
 
 # every net's resistors join all of its pins in sign-off's slow-corner extraction of the final
 # database; a via landing mid-way on another path's segment left net27363 of r25 and r26 in two

@@ -13,6 +13,9 @@ ROW = 3.78
 CHANNEL = 60.0
 PAD_ROW = 320.0
 STRAP = 20.0
+# each bank's BIST stage (request, write data and read registers, clock gate) lies within this many
+# rows outside its halo, facing the bank's pins (flow/bist_fences.tcl gives it at most 7)
+BIST_ROWS = 10
 
 WEST = [f"dig_data[{bit}]" for bit in range(8)] + ["dig_clk"] + [f"dig_data[{bit}]" for bit in range(8, 16)] + ["dig_gate"]
 EAST = [f"out_data[{bit}]" for bit in range(8)] + ["out_clk"] + [f"out_data[{bit}]" for bit in range(8, 16)] + ["out_valid"]
@@ -93,6 +96,21 @@ def placed_facts(block):
             if master.isSequential() and "gcp" not in master.getName():
                 kind = "scan" if re.match(r"sg13g2_sdf", master.getName()) else master.getName()
                 facts["flops"][kind] = facts["flops"].get(kind, 0) + 1
+    banks = {macro["name"].rsplit(".", 1)[0]: macro for macro in facts["macros"]}
+    facts["bist"] = {bank: {"cells": 0, "far": 0.0} for bank in banks}
+    for inst in block.getInsts():
+        bank = inst.getName().split(".u_bist.", 1)[0] if ".u_bist." in inst.getName() else None
+        if bank not in banks:
+            continue
+        macro, place = banks[bank], box(inst.getBBox(), block)
+        # distance from the pin edge in y, and outside the macro's span in x
+        edge = place[3] - macro["box"][1] if macro["orient"] == "R0" else macro["box"][3] - place[1]
+        across = max(macro["box"][0] - place[0], place[2] - macro["box"][2], 0.0)
+        facts["bist"][bank]["cells"] += 1
+        if edge > 0:
+            facts["bist"][bank]["behind"] = facts["bist"][bank].get("behind", 0) + 1
+        else:
+            facts["bist"][bank]["far"] = max(facts["bist"][bank]["far"], -edge + across)
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
             continue
@@ -166,6 +184,15 @@ def judge(facts):
         cells = [cell for cell in facts["cells"] if overlap(cell, halo)]
         expect(not rows, f"{len(rows)} rows lie within {HALO:g} um of {macro['name']}")
         expect(not cells, f"{len(cells)} cells lie within {HALO:g} um of {macro['name']}")
+
+    # each bank's BIST stage beside its pins
+    limit = HALO + BIST_ROWS * ROW
+    for bank in BANKS:
+        stage = facts.get("bist", {}).get(bank)
+        expect(stage is not None and stage["cells"] > 0, f"{bank}'s BIST stage has no cell")
+        if stage is not None and stage["cells"] > 0:
+            expect(stage["far"] <= limit, f"{bank}'s BIST stage reaches {stage['far']:.1f} um from the bank's pin edge, over {limit:.1f}")
+            expect(not stage.get("behind"), f"{stage.get('behind')} cells of {bank}'s BIST stage lie behind the bank's pin edge")
 
     # pads: edge and order
     edges = {"west": [], "east": [], "south": [], "north": []}
