@@ -253,7 +253,7 @@ Own checks
    * - Check
      - Command
      - Bad input that it must refuse
-   * - floorplan and scan plan held against the placed database, each bank's BIST stage within 10 rows outside its halo on its pin side included
+   * - floorplan and scan plan held against the placed database, the BIST stage of each bank that the flow fences (the raw banks) within 10 rows outside its halo on its pin side included
      - ``make check-floorplan``
      - ``make check-floorplan-bad``, in CI; ``make check-bist-stage-bad`` (the same bad case, whose ``raw_bank1`` stage reaches 540 um from its pins), in CI
    * - four-state simulation of the control outputs after reset, in each mode (Icarus)

@@ -1,4 +1,5 @@
-# Each SRAM bank's BIST stage in a fence along the bank's pin edge, just outside its halo.
+# The BIST stage of each raw bank (WFP_BIST_FENCES) in a fence along the bank's pin edge, just outside
+# its halo.
 #
 # The stage's request and read registers are meant to sit beside their macro (the plan's memory
 # BIST). Placed freely, raw_bank1's read registers stood 520 to 560 um south of its pins in r27, with
@@ -8,6 +9,12 @@
 # them half its rows; the compare gates between the read and flag registers have generic names and
 # stay free. The fence is exclusive: other cells keep out of it, and repair and clock buffers, which
 # join no group, are legalised outside it.
+#
+# Only the raw banks are fenced: with a fence at each of the eight banks (r28's first run), global
+# route read 624 congested edges after five rounds, all over the two SRAM strips, against 24 without
+# fences, routed 8.43 against 6.58 m of wire and kept an overflow of 4, although the nets that cross
+# each strip barely changed in number; the stages of the strip banks had not limited timing. The
+# raw banks' fences lie in the capture zone, clear of both strips.
 #
 # The fences are drawn after global placement, which failed on them as regions (GPL-0304 in r28's
 # first try: the placer counted fixed area of the whole core against each fence and diverged). Each
@@ -28,6 +35,9 @@ foreach macro [$block getInsts] {
   # raw_bank1.u_macro: the stage is raw_bank1.u_bist
   set name [$macro getName]
   set bank [string range $name 0 [expr {[string last . $name] - 1}]]
+  if {$bank ni $::env(WFP_BIST_FENCES)} {
+    continue
+  }
   set members {}
   set area 0
   foreach inst [$block getInsts] {
@@ -102,6 +112,6 @@ foreach macro [$block getInsts] {
     y [ord::dbu_to_microns $bottom] to [ord::dbu_to_microns $top] um, x [ord::dbu_to_microns $left] to\
     [ord::dbu_to_microns $right] um"
 }
-if {$fences != 8} {
-  error "bist fence: $fences fences, not 8"
+if {$fences != [llength $::env(WFP_BIST_FENCES)]} {
+  error "bist fence: $fences fences, not [llength $::env(WFP_BIST_FENCES)] ($::env(WFP_BIST_FENCES))"
 }

@@ -82,7 +82,8 @@ export PLACE_DENSITY = 0.70
 # scan chains are stitched by location once the cells have places, so that the placement repair
 # buffers the scan enable and the longer links
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_keep.tcl
-# each bank's BIST stage is fenced along the bank's pin edge first (run record r28)
+# the raw banks' BIST stages are fenced along their pin edges first (run record r28)
+export WFP_BIST_FENCES = raw_bank0 raw_bank1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # repair_timing at placement leaves chains of rebuffer cells on some paths; a hook takes them out.

@@ -13,8 +13,9 @@ ROW = 3.78
 CHANNEL = 60.0
 PAD_ROW = 320.0
 STRAP = 20.0
-# each bank's BIST stage (request, write data and read registers, clock gate) lies within this many
-# rows outside its halo, facing the bank's pins (flow/bist_fences.tcl gives it at most 7)
+# the BIST stage (request, write data and read registers, clock gate) of each bank that the flow
+# fences (WFP_BIST_FENCES) lies within this many rows outside its halo, facing the bank's pins
+# (flow/bist_fences.tcl gives it at most 7)
 BIST_ROWS = 10
 
 WEST = [f"dig_data[{bit}]" for bit in range(8)] + ["dig_clk"] + [f"dig_data[{bit}]" for bit in range(8, 16)] + ["dig_gate"]
@@ -185,9 +186,11 @@ def judge(facts):
         expect(not rows, f"{len(rows)} rows lie within {HALO:g} um of {macro['name']}")
         expect(not cells, f"{len(cells)} cells lie within {HALO:g} um of {macro['name']}")
 
-    # each bank's BIST stage beside its pins
+    # each fenced bank's BIST stage beside its pins
     limit = HALO + BIST_ROWS * ROW
-    for bank in BANKS:
+    fenced = facts["settings"].get("WFP_BIST_FENCES", "").split()
+    expect(fenced and set(fenced) <= set(BANKS), f"WFP_BIST_FENCES names {fenced or 'no bank'}")
+    for bank in fenced:
         stage = facts.get("bist", {}).get(bank)
         expect(stage is not None and stage["cells"] > 0, f"{bank}'s BIST stage has no cell")
         if stage is not None and stage["cells"] > 0:
@@ -272,6 +275,9 @@ def main():
     used = facts["floorplan"]["utilization"]
     print(f"utilization at the floorplan {100 * used:.1f}%, {len(facts['macros'])} macros, {len(facts['pads'])} pads, "
           f"{len(facts['cells'])} cells, {facts['flops'].get('scan', 0)} scan flops")
+    for bank, stage in sorted(facts.get("bist", {}).items()):
+        print(f"BIST stage of {bank}: {stage['cells']} cells, farthest {stage['far']:.1f} um from its pin edge, "
+              f"{stage.get('behind', 0)} behind it")
     for failure in failures:
         print(f"FAIL {failure}")
     print("FLOORPLAN FAIL" if failures else "FLOORPLAN PASS")
