@@ -69,7 +69,16 @@ proc eco_round {round} {
   # the scan-out drivers are kept through the setup repair only: placement's repair_design stopped
   # on a kept driver (RSZ-3006)
   source [file join [file dirname [info script]] scan_keep.tcl]
-  repair_timing_helper
+  # r28's second round stopped inside the setup repair, at its 93rd pass, with GRT-0703 ('no segment
+  # was found in the routing that connects to the pin position') from the global router's incremental
+  # update of a net; the repair's changes up to there are kept and the round goes on, and any other
+  # error still stops the stage
+  if {[catch {repair_timing_helper} message]} {
+    if {![string match "*GRT-0703*" $message]} {
+      error $message
+    }
+    puts "eco round $round: the setup repair stopped with $message; its changes so far are kept"
+  }
   unset_dont_touch [get_cells *.scan_out_driver_*]
 
   # only the new and resized cells move
