@@ -137,13 +137,13 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - A register stage beside each macro for the BIST request, write data and returned word, with its own clock gate; ``mbist_done`` one cycle later (RTL change after freeze, ``03fb022``).
      - bench ``mbist`` (exact cycle of ``mbist_done``); gate-level ``mbist`` at sign-off
-     - fixed: bench passes (``mbist_done`` at core cycle 10,251); sign-off r25s, the first routed layout of it, has no slew or capacitance miss at any corner and passes the gate-level BIST
+     - fixed: bench passes (``mbist_done`` at core cycle 10,251); sign-off r25s, the first routed layout of it, has no slew or capacitance miss at any corner and passes the gate-level BIST. Placed freely, the raw banks' stages stood 562.8 and 623.7 um from their pins (r28n), and their read became the ECO's last setup miss (r27); r28 fences the raw banks' stages beside their pins (56.7 um, floorplan check), while a fence at every bank congested global route over both SRAM strips (r28a)
    * - F4
      - Repairs undone by a second routing: the ECO's buffers met 436 fF after the whole chip was routed again.
      - serious
      - The ECO keeps the global routes of the nets it did not touch and routes along them, then repairs a second time on its own extracted routes. A detailed route that kept the untouched nets' wires read 347,000 violations at 60% of its first pass on r19 (run e20), against 17,824 for a fresh route, so the wires themselves are drawn again.
      - ECO stage of r21 and r22
-     - in part: r21's ECO changed 245 cells after repair at global route; its repair reached -0.218 ns and read -0.409 ns with 66 slew and capacitance misses on its own routes, so the second round is needed; r21 did not finish it; the detailed route keeping untouched wires failed (e20). r25's ECO ran both rounds: -0.227 ns and 49 misses after round 1, then at sign-off's timing, electrical and antenna checks (r25q) -0.028 ns on one endpoint, hold met, no antenna net, two of its buffers over the capacitance limit; r25t (one more round on that result, by hand) met setup (+0.036 ns) and hold (+0.045 ns) at the whole sign-off, which then failed ``routing`` on min-area markers that the wire-ordering step after the ECO had made (removed at the commit after ``778ba0a``, run record r26); still open
+     - in part: r21's ECO changed 245 cells after repair at global route; its repair reached -0.218 ns and read -0.409 ns with 66 slew and capacitance misses on its own routes, so the second round is needed; r21 did not finish it; the detailed route keeping untouched wires failed (e20). r25's ECO ran both rounds: -0.227 ns and 49 misses after round 1, then at sign-off's timing, electrical and antenna checks (r25q) -0.028 ns on one endpoint, hold met, no antenna net, two of its buffers over the capacitance limit; r25t (one more round on that result, by hand) met setup (+0.036 ns) and hold (+0.045 ns) at the whole sign-off, which then failed ``routing`` on min-area markers that the wire-ordering step after the ECO had made (removed at the commit after ``778ba0a``, run record r26). r27 tried again to route only the touched nets: the router stopped on reading back the wires of 59 untouched nets at SRAM and pad pins (``DRT-1010``), and with every SRAM and pad net's wires cleared too its first pass read 766,733 violations (run record r27); after three attempts (r15, e20, r27) the ECO draws every wire again, in rounds; still open
    * - F5
      - Skew from both ends: BIST read registers behind the capture gate at 2.405 ns, a framer flop behind one of the ECO's far-sink buffers at 3.099 ns; the own check read nominal wires and registers only.
      - serious
@@ -167,7 +167,7 @@ Every fix below is in the specification; the last column names the test or run t
      - moderate
      - The closure's last run is ``make signoff`` on a clean clone with no step by hand.
      - the closing run's record
-     - open: r21 to r25 ran steps by hand (run records r21 and r23); no closing run yet
+     - F8_STATUS
    * - F9
      - The floorplan's north-east is closed to logic while nets detour round both strips.
      - moderate

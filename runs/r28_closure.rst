@@ -23,7 +23,7 @@ Three runs went side by side, each one ``make signoff`` command from a fresh che
    * - r28 (variant ``base``)
      - ``baded81``: fences at the two raw banks only
      - eight
-     - the run that this record judges
+     - the run that this record judges; its ECO stopped in its second round, and the run was started again at ``fd62af8`` (r28b below)
 
 Why fences
 ==========
@@ -76,9 +76,55 @@ The cause inside the router was not found. r28a was stopped in its repair, and r
 r28n: r27's flow to its end
 ===========================
 
-RESULTS_R28N
+The route stage repeated r27's (and r26's) figure for figure at six threads: -0.951 ns on five ``out_clk`` endpoints after placement repair, setup and hold met after the tree, -0.154 ns (TNS -0.622 ns, six endpoints) at global route with 28 slew and 23 capacitance misses on the estimates, and setup met routed, hold -0.081 ns (slow, 7 endpoints) and -0.070 ns (fast, 23); detailed routing took 38 min 46 s on six threads (peak 6.2 GB).
+Its ECO repeated r27's rounds line for line:
+
+R28N_ECO
 
 r28: the raw banks fenced
 =========================
 
-RESULTS_R28
+The fences hold both raw banks' stages within 56.7 um of their pin edges (the floorplan check; r28n: 623.7 and 562.8 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r28 (raw banks fenced)
+     - r28n (no fence)
+   * - placement, after its repair
+     - -0.937 ns on 4 endpoints, all ``out_clk``; hold met
+     - -0.951 ns on 5, all ``out_clk``
+   * - clock tree
+     - -0.254 ns on 6 endpoints, all ``u_capture`` to ``u_capture`` in ``dig_root_test``; hold met
+     - met
+   * - global route, after repair
+     - -0.014 ns on 1 endpoint; 35 slew and 23 capacitance misses on the estimates; 6.65 m of wire, no overflow, 32 s of routing; 22 min 35 s for the stage
+     - -0.154 ns on 6 endpoints (TNS -0.622 ns); 28 and 23 misses; 6.58 m
+   * - detailed route
+     - -0.008 ns on 1 endpoint (``raw_bank1`` into ``u_capture``); hold -0.118 ns slow (4), -0.222 ns fast (25); 193 antenna nets; 27 min 36 s on eight threads (peak 6.6 GB)
+     - met; hold -0.081 ns slow, -0.070 ns fast; 170 antenna nets
+   * - ECO round 1
+     - 342 cells, 683 nets; the setup repair's table ended at +0.182 ns (worst ``u_capture.raw1_dout_reg[4]``, against its 0.2 ns margin); on its own routes -0.402 ns, hold -0.054 ns, 19 slew, capacitance and fanout misses
+     - 400 cells, 770 nets; the setup repair's table ended at -0.033 ns (``raw_bank1.u_bist.read_data[7]``); -0.526 ns, hold -0.107 ns, 26 misses
+   * - ECO round 2
+     - ``repair_design`` 67 buffers on 629 nets; the setup repair stopped at its 93rd pass with ``GRT-0703`` ('no segment was found in the routing that connects to the pin position'), still at ``u_capture.raw1_dout_reg[4]``, and the stage with it
+     - 180 cells, 382 nets; the repair's table ended at -0.088 ns (the same register); -0.432 ns, hold 0.000 ns, 1 miss
+
+The fences moved the worst path: where r28n's repair ended each round at ``raw_bank1.u_bist.read_data[7]``, r28's ended at ``u_capture.raw1_dout_reg[4]``, the capture unit's register of the same bank's read word, which the fences' five rows push further from the pins.
+
+r28b: r28 again with the ECO going on after GRT-0703
+====================================================
+
+``fd62af8`` catches ``GRT-0703`` in the ECO's setup repair, keeps the repair's changes up to there and goes on with the round; any other error still stops the stage.
+It ran the same ``make signoff`` command again in the same checkout, which reran only the ECO stage from r28's routed database.
+
+R28B_RESULTS
+
+Pictures and excerpts
+=====================
+
+* ``r28_closure/r28_placed.png``: r28 placed, the raw banks' fences as the two thin strips of cells under the raw banks (north-west).
+* ``r28_closure/r28_routed.png``: r28's routed chip (route stage, before the ECO), cells and macros.
+* ``r28_closure/r28_routed_grid_clock.png``: the same database with the power grid and the clock nets.
+* ``r28_closure/r28_excerpts.txt``: the fences, the floorplan check on r28 and r28n, each stage's timing summary of r28 and r28n, the first global route of r28, r28n and r28a.

@@ -308,3 +308,24 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - router's count 0; 182 antenna pins
      -
      - 179,980 with the macros at synthesis (before buffer removal)
+   * - r27
+     - ``bc9ac3b``; the flow of ``6b05a22`` to the routed chip (the same as r26's), the ECO of ``043e48f`` to ``c8adf8d``, eight threads on a newly laid machine
+     - route stage (as r26, figure for figure); ECO: routing only the touched nets failed twice (``DRT-1010``; 766,733 violations after the first pass); the ECO drawing every wire stopped with its session after rounds 2 and 3
+     - routed met; after ECO round 1 -0.526, round 2 -0.432 (own extraction)
+     - -0.622 at global route
+     - routed -0.081 slow, -0.070 fast; after ECO round 2 0.000
+     -
+     - 1 miss of slew, capacitance or fanout after ECO round 2
+     -
+     - as r26
+   * - r28a
+     - ``bc9ac3b``; the flow of ``1ae4bc0`` (every bank's BIST stage fenced at its pins), eight threads
+     - global route, stopped in its repair
+     - -0.939 after placement repair (``out_clk`` only)
+     -
+     -
+     - 4 at global route, after 624 congested edges over both SRAM strips at its fifth round (r28n: 24); 8.43 m of global wire (r28n: 6.58 m)
+     -
+     -
+     -
+R28_ROWS

@@ -19,9 +19,12 @@ What failed there is the ECO stage's work or has its fix committed since: hold a
 The path there: r22 (the RTL of `edee8d9`) read -1.069 ns at global route; without synth's own ABC pass, which had rebuilt the adders' carry networks as chains, r23 met timing after the tree; r23 and r24 then lost up to 2.3 ns on solver multiplier cells placed north of the upper SRAM strip, in rows that the north-east blockage left open; closing them (r25) gave -0.294 ns at global route and a routed chip that met setup on the flow's scaled extraction and at sign-off.
 r25's global route was 0.094 ns outside the gate, and its detailed route ran past it by hand. Its ECO stage then ran both rounds; sign-off's timing, electrical and antenna checks alone on the result (r25q) read hold met at every corner and no antenna net, setup -0.028 ns on one SRAM read into a BIST stage register, capacitance over on two of the ECO's own buffers (344 and 331 fF for 300), and the same fanout and parasitics items as r25s; the whole sign-off of that database had not ended at this commit.
 r25t then took r25's ECO result through one more ECO round by hand (setup +0.021 ns, hold and slew, capacitance and fanout met on its own extraction) and the whole sign-off: **SIGNOFF FAIL**, 27 checks passed, setup +0.036 ns and hold +0.045 ns, parasitics, electrical, fanout and antenna passed, but `routing` (15,636 Metal2, 2,103 Metal3 and 692 Metal4 Min_Area markers, 9 Metal2 spacing), `drc` (M2.a once, M2.b four times) and `record` (not run with `--record`) failed. The Min_Area markers came from the step that ordered every net's wire for the extraction (`flow/order_wires.py`, `32f0817`): odb's orderWires leaves out every patch that the router drew, as the flow's small `gcd` example shows (727 Min Area and 533 Short markers of the router's own check after it, none before); that step is taken out at this commit ([runs/r26_closure.rst](runs/r26_closure.rst)).
-r26, the route stage of the flow of `778ba0a` from synthesis on a newly laid build machine, met setup routed and left hold at -0.081 ns and 182 antenna pins for the ECO; its ECO had not ended at this commit.
+r26, the route stage of the flow of `778ba0a` from synthesis on a newly laid build machine, met setup routed and left hold at -0.081 ns and 182 antenna pins for the ECO.
+r27 repeated that route stage figure for figure on the next machine (eight threads, 1 h 12 min to the routed chip), then tried the ECO that routes only the nets it touched (review case 4) twice and failed both times (the router stopped on reading back wires at SRAM and pad pins, `DRT-1010`; with those wires cleared too its first pass read 766,733 violations, as e20 and r15 had), so the ECO draws every wire again; its ECO runs stopped with their session after two and three rounds, whose repair left its last miss each time at the read of `raw_bank1` into its BIST stage, whose registers the placer had put 520 to 560 um from the macro ([runs/r27_closure.rst](runs/r27_closure.rst)).
+r28 fences the raw banks' BIST stages beside their pins (`flow/bist_fences.tcl`; fencing all eight banks, r28a, congested global route over both SRAM strips and was stopped) and was run as one `make signoff` from a fresh checkout of `baded81`; beside it r28n ran r27's flow to its end ([runs/r28_closure.rst](runs/r28_closure.rst)).
+On r28's routed chip setup read -0.008 ns on one endpoint (r28n: met) and global route -0.014 ns (r28n: -0.154 ns), but its ECO stopped in its second round with `GRT-0703` inside the global router's incremental update during the setup repair; r28b runs that ECO again with the error caught (`fd62af8`). Each ECO round so far has lost 0.4 to 0.6 ns between what its repair reached and what its own routes read (r28: +0.182 to -0.402 ns; r28n: -0.033 to -0.526 ns), since every wire is drawn again (review case 4). No sign-off run has judged a layout of this session, and none since r25t.
 Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze).
-Open: timing closure (after r25's ECO: setup -0.028 ns on one endpoint, two capacitance and two fanout pins, one net's parasitics; the closing clean-clone `make signoff`), the power and test analyses and hand-off notes at the closing run, and release 1.0; each figure below names its run.
+Open: timing closure (no sign-off of an ECO result since r25t; the ECO's reroute undoes part of each round's repair), the closing clean-clone `make signoff`, the power and test analyses and hand-off notes at the closing run, and release 1.0; each figure below names its run.
 The runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
@@ -84,16 +87,19 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 ## Open
 
 Sign-off r25t (r25's ECO result through one more ECO round of `32f0817`, by hand) is the last run that sign-off judged, and failed on `routing`, `drc` and `record` ([runs/r26_closure.rst](runs/r26_closure.rst)); sign-off r25s (RTL `bc9ac3b`, the flow of `16e546a`, r25's database before its ECO) is the last that passed `routing`; [runs/r23_closure.rst](runs/r23_closure.rst) has its record and `signoff/pending` keeps only the `tool:` row (the setup and slew rows went, since nothing failed under them).
-The flow has changed since (`58a104c`: the tree stage's fanout split; `3af749a`: the crossing entry), so `make signoff` at this commit builds a layout that no sign-off run has judged; it stops at the global-route gate unless that stage comes within `GRT_GATE_NS` (0.2 ns) of met, and r25 missed the gate by 0.094 ns (-0.294 ns) while its routed chip met setup by 0.031 ns at sign-off: the global-route estimates read pessimistic on this netlist (on r21's they read 0.2 ns optimistic).
+The flow has changed since (`58a104c`: the tree stage's fanout split; `3af749a`: the crossing entry; `043e48f`: the split-net repair at the ECO's end; `baded81`: the raw banks' BIST fences; `fd62af8`: the ECO going on after `GRT-0703`), so `make signoff` at this commit builds a layout that no sign-off run has judged; it stops at the global-route gate unless that stage comes within `GRT_GATE_NS` (0.2 ns) of met, and r25 missed the gate by 0.094 ns (-0.294 ns) while its routed chip met setup by 0.031 ns at sign-off: the global-route estimates read pessimistic on this netlist (on r21's they read 0.2 ns optimistic).
 
-- r25's ECO (both rounds) took away every hold miss and antenna net of r25s, but on its own routes left setup at -0.028 ns on one SRAM read (`raw_bank1` `B_DOUT[4]` into its BIST stage) and two of its fanout buffers over the capacitance limit (r25q); the repair is still partly undone when the ECO draws the wires again (review case 4). One more round on that result (r25t) met setup, hold, slew, capacitance and fanout at the whole sign-off, whose `routing` then failed on the wire ordering (above).
-- One routed net of r25s (`net27363`, a `sg13g2_buf_1` driving seven gates) has partial parasitics at sign-off; the router reported no violation. Ordering every wire (`flow/order_wires.py`) joined it (r25o) but dropped every patch of the router (r25t's `routing` failure), so the ordering is out and the item is open again; OpenSTA's `report_parasitic_annotation` does not see such a net (a resistor taken out of one net's SPEF on `gcd` still read no partial driver), and the own check `make check-split-nets` (resistor groups in the SPEF) now finds it on r26's route-stage extraction: a Via2 lands mid-way on a Metal3 segment of another path; not fixed yet.
+- r25's ECO (both rounds) took away every hold miss and antenna net of r25s, but on its own routes left setup at -0.028 ns on one SRAM read (`raw_bank1` `B_DOUT[4]` into its BIST stage) and two of its fanout buffers over the capacitance limit (r25q); the repair is still partly undone when the ECO draws the wires again (review case 4): in r28 and r28n each round's own routes read 0.4 to 0.6 ns below what its repair had reached. Routing only the touched nets failed in three attempts (r15, e20, r27: the router stopped with `DRT-1010` on reading back untouched wires at SRAM and pad pins, and with those cleared too its first pass read 766,733 violations), so the ECO draws every wire again. One more round on that result (r25t) met setup, hold, slew, capacitance and fanout at the whole sign-off, whose `routing` then failed on the wire ordering (above).
+- One routed net of r25s (`net27363`, a `sg13g2_buf_1` driving seven gates) has partial parasitics at sign-off; the router reported no violation. Ordering every wire (`flow/order_wires.py`) joined it (r25o) but dropped every patch of the router (r25t's `routing` failure), so the ordering is out and the item is open again; OpenSTA's `report_parasitic_annotation` does not see such a net (a resistor taken out of one net's SPEF on `gcd` still read no partial driver), and the own check `make check-split-nets` (resistor groups in the SPEF) now finds it on r26's route-stage extraction: a Via2 lands mid-way on a Metal3 segment of another path. The ECO stage of `043e48f` routes each net that the check lists again at its end; SPLIT_NOTE
 - Whether r25t's nine Metal2 spacing markers and the kit deck's M2.a and M2.b markers also came from the ordering was not shown; the next sign-off of an ECO result without it will tell.
-- No clean-clone `make signoff` has ended since the ECO stage changed (`32f0817`); the one started at `32f0817` on the earlier build machine stopped in its ECO's second round with the session (after round 1: setup -0.526 ns, hold -0.107 ns, 26 slew, capacitance and fanout misses on its own extraction), so review case 8 and the `record` check stay open.
-- The build machine changed between sessions: stage times on the current one are about four times longer in detailed route (r26: 81 minutes on seven threads where the earlier machine took 21 on eight).
-- The BIST stage trees' level-1 buffers of `filt_bank0` drove 16 loads on r25s; the tree stage now splits every clock buffer over 8 (`58a104c`, seen to split exactly those two on r25's tree-stage database, not yet in a layout).
+- No `make signoff` has ended since the ECO stage changed (`32f0817`): the one at `32f0817` on an earlier machine and r27's ECOs stopped with their sessions, and r28's stopped on `GRT-0703`; so review case 8 and the `record` check stay open. r28a, r28, r28n and r28b were each one `make signoff` command in a fresh checkout, with nothing run by hand between stages.
+- `GRT-0703` ('no segment was found in the routing that connects to the pin position') stopped r28's ECO inside the setup repair of its second round, in the global router's incremental update of a net; the stage now keeps the repair's changes and goes on (`fd62af8`), R28B_NOTE
+- The build machine changed between sessions again; on this one r28 reached the routed chip in about 65 minutes on eight threads (global route stage 22 min 35 s, detailed route 27 min 36 s), and an ECO round takes about 40 minutes (r26, on the machine before: 81 minutes of detailed route on seven threads).
+- Only the raw banks' BIST stages are fenced beside their pins; the placer leaves the strip banks' stages up to 283.5 um from their pins (`filt_bank0`) and 20 cells of `filt_bank1`'s stage beside its macro, behind the pin edge (floorplan check on r28). Fencing all eight (r28a) left global route with 624 congested edges over both SRAM strips after five rounds, 8.43 m of wire against 6.58 m and an overflow of 4, though the nets across each strip barely changed in number; the cause inside the router was not found.
+- The raw banks' fences take five rows under each raw bank, and r28's worst path moved from the BIST read register to the capture unit's read register of the same bank (`u_capture.raw1_dout_reg[4]`; -0.254 ns after the tree in `dig_root_test`, the ECO's worst endpoint in both rounds).
+- The BIST stage trees' level-1 buffers of `filt_bank0` drove 16 loads on r25s; the tree stage now splits every clock buffer over 8 (`58a104c`, seen to split exactly those two on r25's tree-stage database; in r27's and r28's layouts, which no sign-off has judged).
 - The scan check could not read r25s's netlist: placement repair (its buffer removal) had taken out the constant-input scan-out driver of chain 7 after stitching, so the chain's end has no driver by that name; sign-off's gate-level runs pass without it. Keeping the drivers by dont_touch after stitching made placement's `repair_design` stop on the chain-end net (RSZ-3006, in a CI rehearsal of `58a104c`), so that was taken back; open. The bad cases of the scan shift and of the interface timing failed on r25s for the same reason and for want of views at the time.
-- The review's case 8 (no step by hand in the closing run) is open: r23 to r25 ran stage by stage from scripts, r25's detailed route ran past the gate by hand, and r25s's last stage and views ran by hand.
+- The review's case 8 (no step by hand in the closing run) is open: r23 to r25 ran stage by stage from scripts, r25's detailed route ran past the gate by hand, and r25s's last stage and views ran by hand; r28's runs had no step by hand, but none reached sign-off.
 - A lane whose two slowest multiplies each take two cycles (a trial branch, not merged) met every check of the bench, but counted from the SRAM read its lane latency is 14 cycles, over the requirements' 12; the current lane is at 12 from the read (10 from its input registers), so no lane stage can be added.
 - Sign-off's top-layer item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so in signoff 1.6d; `scripts/check_signal_layers.py` stands in and passes (r19).
 - The `mbist` SDC leaves out the setup of the bus into its input registers and of the output and gate pads, which the held dig pipeline reset keeps still; the reset's hold is proved (`formal/mbist_hold.sby`), but that those registers take their reset from it is read from the RTL, not proved.
