@@ -167,7 +167,7 @@ Every fix below is in the specification; the last column names the test or run t
      - moderate
      - The closure's last run is ``make signoff`` on a clean clone with no step by hand.
      - the closing run's record
-     - F8_STATUS
+     - open: r28a, r28, r28n and r28b were each one ``make signoff`` command in a fresh checkout, with nothing run by hand between stages, but none has reached sign-off (r28a was stopped at global route, r28 stopped on ``GRT-0703`` in its ECO, r28n was stopped in its views once its final database existed, to run sign-off's timing checks alone on it, and r28b had not ended at the commit that last changed this table); r21 to r25 ran steps by hand (run records r21 and r23)
    * - F9
      - The floorplan's north-east is closed to logic while nets detour round both strips.
      - moderate

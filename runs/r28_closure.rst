@@ -79,7 +79,43 @@ r28n: r27's flow to its end
 The route stage repeated r27's (and r26's) figure for figure at six threads: -0.951 ns on five ``out_clk`` endpoints after placement repair, setup and hold met after the tree, -0.154 ns (TNS -0.622 ns, six endpoints) at global route with 28 slew and 23 capacitance misses on the estimates, and setup met routed, hold -0.081 ns (slow, 7 endpoints) and -0.070 ns (fast, 23); detailed routing took 38 min 46 s on six threads (peak 6.2 GB).
 Its ECO repeated r27's rounds line for line:
 
-R28N_ECO
+   * - After
+     - Cells and nets touched
+     - The setup repair's table ended at
+     - Setup, slow corner (own extraction)
+     - Hold
+     - Slew, capacitance, fanout misses
+   * - round 1
+     - 400 cells, 770 nets
+     - -0.033 ns, ``raw_bank1.u_bist.read_data[7]``
+     - -0.526 ns
+     - -0.107 ns
+     - 26
+   * - round 2
+     - 180 cells, 382 nets
+     - -0.088 ns, the same register
+     - -0.432 ns
+     - 0.000 ns
+     - 1
+   * - round 3
+     - 53 cells, 123 nets
+     - -0.190 ns, the same register
+     - -0.186 ns
+     - 0.000 ns
+     - 1
+
+The split-net check at the stage's end found one net in two halves on round 3's extraction, ``net27363``, the same net as in r25 and r26; the stage routed it again, and on the extraction after that the check found none (``spef_split_nets: PASS, 108345 nets read``): the first time the split-net repair has run on a layout.
+At the end of the stage the flow's timing report (``5_4_timing``, the stage's own extraction) read setup -0.180 ns (TNS -0.392 ns) on five endpoints, all reads of ``raw_bank1``: three into its BIST stage's read registers and two into the capture unit (-0.031 ns); hold met at both corners.
+The last stage wrote the final database and the GDS with seal ring and fill; the run was then stopped in its views, to give the cores to sign-off's timing checks alone on that database (below), since the whole sign-off could not end before this record was written.
+
+Sign-off's ``slack``, ``parasitics``, ``electrical``, ``antenna`` and ``clocks`` checks alone on r28n's final database (``signoff run --only``, signoff 1.6d; SIGNOFF FAIL, as any partial run of failing checks):
+
+* ``slack``: setup -0.180 ns at the slow corner in ``func`` and ``mbist`` (``raw_bank1.u_macro/B_DOUT[7]`` to ``raw_bank1.u_bist.read_data[7]``; 5 endpoints, -0.392 ns in all), the same as the flow's own report; hold +0.053 ns; the other 61 items passed.
+* ``parasitics``: passed, the first sign-off since r25 without a net of partial parasitics.
+* ``electrical``: one pin over its slew limit in every mode and corner, ``frame_bank0.u_macro/B_BIST_CLK`` (0.670 ns at the slow corner for 0.595 ns); capacitance and fanout met.
+* ``antenna`` and ``clocks``: passed.
+
+So without fences the chip closes to one SRAM read, the one the fences of r28 are for, and one SRAM clock pin's slew; the other checks (DRC, LVS, power, IR drop, equivalence and the rest) did not run on it.
 
 r28: the raw banks fenced
 =========================
@@ -119,7 +155,9 @@ r28b: r28 again with the ECO going on after GRT-0703
 ``fd62af8`` catches ``GRT-0703`` in the ECO's setup repair, keeps the repair's changes up to there and goes on with the round; any other error still stops the stage.
 It ran the same ``make signoff`` command again in the same checkout, which reran only the ECO stage from r28's routed database.
 
-R28B_RESULTS
+Round 1 repeated r28's line for line (342 cells, 683 nets; -0.402 ns, hold -0.054 ns, 19 misses).
+In round 2 the setup repair stopped again with ``GRT-0703``; the stage printed 'eco round 2: the setup repair stopped with GRT-0703; its changes so far are kept' and went on: 107 new, resized or moved cells, 242 nets routed again, and the round's detailed route started.
+Its result had not been reached when this record was written, and the run stopped with the session: whether the round completes after the caught error, and what it reads, is not known.
 
 Pictures and excerpts
 =====================

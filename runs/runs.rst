@@ -328,4 +328,33 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      -
      -
      -
-R28_ROWS
+   * - r28n
+     - ``bc9ac3b``; the flow of ``c8adf8d`` (r27's), six threads, one ``make signoff`` from a fresh checkout
+     - ECO (three rounds, the split-net repair), the last stage; sign-off's timing checks alone (``--only slack,parasitics,electrical,antenna,clocks``: setup and electrical failed); stopped in its views
+     - -0.951 after placement repair (``out_clk`` only); met after the tree; -0.154 at global route (estimates); met routed; after the ECO -0.186 (own extraction; 5 endpoints at -0.180 in the stage report, all ``raw_bank1`` reads); sign-off -0.180 (5 endpoints, ``raw_bank1`` read into its BIST stage), hold +0.053, one SRAM clock pin's slew over (``frame_bank0`` ``B_BIST_CLK``, 0.670 for 0.595 ns), parasitics passed
+     - -0.622 at global route
+     - routed -0.081 slow, -0.070 fast; met after the ECO
+     -
+     - router's count 0 routed; 170 antenna nets
+     -
+     - as r26
+   * - r28
+     - ``bc9ac3b``; the flow of ``baded81`` (the raw banks' BIST stages fenced at their pins), eight threads, one ``make signoff`` from a fresh checkout
+     - ECO, stopped in its second round's setup repair by ``GRT-0703``
+     - -0.937 after placement repair (``out_clk`` only); -0.254 after the tree (``u_capture``); -0.014 at global route (estimates); -0.008 routed; after ECO round 1 -0.402 (own extraction)
+     - -0.014 at global route
+     - routed -0.118 slow, -0.222 fast; after ECO round 1 -0.054
+     - none at global route (6.65 m of wire)
+     - 193 antenna nets routed; 19 misses of slew, capacitance or fanout after ECO round 1
+     -
+     - as r26
+   * - r28b
+     - r28's routed database; the ECO of ``fd62af8`` (going on after ``GRT-0703``), eight threads, the same ``make signoff`` again
+     - ECO round 2 went on after ``GRT-0703`` (107 cells, 242 nets); not ended in this session
+     - after ECO round 1 -0.402, as r28
+     -
+     - after ECO round 1 -0.054
+     -
+     -
+     -
+     -

@@ -22,18 +22,18 @@ r25t then took r25's ECO result through one more ECO round by hand (setup +0.021
 r26, the route stage of the flow of `778ba0a` from synthesis on a newly laid build machine, met setup routed and left hold at -0.081 ns and 182 antenna pins for the ECO.
 r27 repeated that route stage figure for figure on the next machine (eight threads, 1 h 12 min to the routed chip), then tried the ECO that routes only the nets it touched (review case 4) twice and failed both times (the router stopped on reading back wires at SRAM and pad pins, `DRT-1010`; with those wires cleared too its first pass read 766,733 violations, as e20 and r15 had), so the ECO draws every wire again; its ECO runs stopped with their session after two and three rounds, whose repair left its last miss each time at the read of `raw_bank1` into its BIST stage, whose registers the placer had put 520 to 560 um from the macro ([runs/r27_closure.rst](runs/r27_closure.rst)).
 r28 fences the raw banks' BIST stages beside their pins (`flow/bist_fences.tcl`; fencing all eight banks, r28a, congested global route over both SRAM strips and was stopped) and was run as one `make signoff` from a fresh checkout of `baded81`; beside it r28n ran r27's flow to its end ([runs/r28_closure.rst](runs/r28_closure.rst)).
-On r28's routed chip setup read -0.008 ns on one endpoint (r28n: met) and global route -0.014 ns (r28n: -0.154 ns), but its ECO stopped in its second round with `GRT-0703` inside the global router's incremental update during the setup repair; r28b runs that ECO again with the error caught (`fd62af8`). Each ECO round so far has lost 0.4 to 0.6 ns between what its repair reached and what its own routes read (r28: +0.182 to -0.402 ns; r28n: -0.033 to -0.526 ns), since every wire is drawn again (review case 4). No sign-off run has judged a layout of this session, and none since r25t.
+On r28's routed chip setup read -0.008 ns on one endpoint (r28n: met) and global route -0.014 ns (r28n: -0.154 ns), but its ECO stopped in its second round with `GRT-0703` inside the global router's incremental update during the setup repair; r28b runs that ECO again with the error caught (`fd62af8`). Each ECO round so far has lost 0.4 to 0.6 ns between what its repair reached and what its own routes read (r28: +0.182 to -0.402 ns; r28n: -0.033 to -0.526 ns), since every wire is drawn again (review case 4). r28n, r27's flow without fences, ended its ECO after three rounds at -0.186 ns on its own extraction, its split-net repair found and rerouted `net27363` and then none, and sign-off's timing checks alone on its final database read setup -0.180 ns on five `raw_bank1` reads (the worst into its BIST stage), hold +0.053 ns, parasitics, antenna and clocks passed, and one SRAM clock pin over its slew limit (`frame_bank0` `B_BIST_CLK`, 0.670 ns for 0.595 ns at the slow corner); the rest of sign-off did not run on it. No whole sign-off has run since r25t.
 Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze).
-Open: timing closure (no sign-off of an ECO result since r25t; the ECO's reroute undoes part of each round's repair), the closing clean-clone `make signoff`, the power and test analyses and hand-off notes at the closing run, and release 1.0; each figure below names its run.
+Open: timing closure (r28n at sign-off's timing checks: setup -0.180 ns on five `raw_bank1` reads, one SRAM clock pin's slew; the ECO's reroute undoes part of each round's repair; r28's fenced layout has no ECO result yet), the closing clean-clone `make signoff`, the power and test analyses and hand-off notes at the closing run, and release 1.0; each figure below names its run.
 The runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | shot of six components, ten sweeps, two lanes | at most 10,000 core cycles | 8,182 | sign-off r25s (RTL `bc9ac3b`); r19 the same |
 | dropped shots at 10 kHz | 0 | 0 | as above |
-| setup, slow corner | no negative slack in any mode | +0.031 ns in `func` and `mbist` before r25's ECO (worst a lane's `jm_7` to `staged_h01`); -0.028 ns on one endpoint after it (`raw_bank1` read into its BIST stage); +0.036 ns after a further ECO round by hand (r25t, whose sign-off failed on routing); r19 after its ECO -1.622 ns (300 endpoints) | sign-off r25s; r25q (`--only` timing, electrical, antenna); sign-off r25t; r19 |
-| max slew and capacitance, slow corner | within Liberty's limits | met at every corner before the ECO; after it slew met, capacitance over on 2 pins (the ECO's `fanout38212` and `fanout38231`, 344 and 331 fF for 300); met after r25t's round (`electrical` and `fanout` passed); r19: 172 and 31 | sign-off r25s; r25q; sign-off r25t |
-| hold, all corners | no negative slack | met after r25's ECO; +0.045 ns after r25t's round; before it -0.152 ns slow, -0.089 ns fast at SRAM inputs; removal and recovery met | r25q; sign-off r25t; sign-off r25s |
+| setup, slow corner | no negative slack in any mode | -0.180 ns in `func` and `mbist` on r28n's ECO result (5 endpoints, `raw_bank1` reads; sign-off's timing checks alone); +0.031 ns in `func` and `mbist` before r25's ECO (worst a lane's `jm_7` to `staged_h01`); -0.028 ns on one endpoint after it (`raw_bank1` read into its BIST stage); +0.036 ns after a further ECO round by hand (r25t, whose sign-off failed on routing); r19 after its ECO -1.622 ns (300 endpoints) | r28n (`--only` timing checks); sign-off r25s; r25q (`--only` timing, electrical, antenna); sign-off r25t; r19 |
+| max slew and capacitance, slow corner | within Liberty's limits | r28n: slew over on one pin in every mode and corner (`frame_bank0.u_macro/B_BIST_CLK`, 0.670 ns for 0.595 ns), capacitance met; met at every corner before the ECO; after it slew met, capacitance over on 2 pins (the ECO's `fanout38212` and `fanout38231`, 344 and 331 fF for 300); met after r25t's round (`electrical` and `fanout` passed); r19: 172 and 31 | r28n (`--only` timing checks); sign-off r25s; r25q; sign-off r25t |
+| hold, all corners | no negative slack | +0.053 ns on r28n's ECO result (sign-off's timing checks alone); met after r25's ECO; +0.045 ns after r25t's round; before it -0.152 ns slow, -0.089 ns fast at SRAM inputs; removal and recovery met | r28n; r25q; sign-off r25t; sign-off r25s |
 | core clock insertion from the pad / skew | at most 3.5 ns / 0.6 ns | 3.065 ns / 0.584 ns over every `core_clk` sink on sign-off's slow-corner wires (PASS); r19 3.192 / 0.719 ns (FAIL) | own check on r25s; r19 |
 | clock-pin slew, typical corner | at most 150 ps | 110.7 ps | sign-off r25s |
 | static IR drop per core rail | 1.6% at peak-load power (2% at 1.25 times) | 0.328% on VDD, 0.358% on VSS over the peak-load window; 0.411% and 0.447% at 1.25 times, with every supply pad linked to its ring (r19, linked only east and west: 1.186% and 1.155%) | sign-off `ir` and `make power-report` on r25s ([runs/r23_closure/r25s_power_report.txt](runs/r23_closure/r25s_power_report.txt)); r19 |
@@ -90,10 +90,10 @@ Sign-off r25t (r25's ECO result through one more ECO round of `32f0817`, by hand
 The flow has changed since (`58a104c`: the tree stage's fanout split; `3af749a`: the crossing entry; `043e48f`: the split-net repair at the ECO's end; `baded81`: the raw banks' BIST fences; `fd62af8`: the ECO going on after `GRT-0703`), so `make signoff` at this commit builds a layout that no sign-off run has judged; it stops at the global-route gate unless that stage comes within `GRT_GATE_NS` (0.2 ns) of met, and r25 missed the gate by 0.094 ns (-0.294 ns) while its routed chip met setup by 0.031 ns at sign-off: the global-route estimates read pessimistic on this netlist (on r21's they read 0.2 ns optimistic).
 
 - r25's ECO (both rounds) took away every hold miss and antenna net of r25s, but on its own routes left setup at -0.028 ns on one SRAM read (`raw_bank1` `B_DOUT[4]` into its BIST stage) and two of its fanout buffers over the capacitance limit (r25q); the repair is still partly undone when the ECO draws the wires again (review case 4): in r28 and r28n each round's own routes read 0.4 to 0.6 ns below what its repair had reached. Routing only the touched nets failed in three attempts (r15, e20, r27: the router stopped with `DRT-1010` on reading back untouched wires at SRAM and pad pins, and with those cleared too its first pass read 766,733 violations), so the ECO draws every wire again. One more round on that result (r25t) met setup, hold, slew, capacitance and fanout at the whole sign-off, whose `routing` then failed on the wire ordering (above).
-- One routed net of r25s (`net27363`, a `sg13g2_buf_1` driving seven gates) has partial parasitics at sign-off; the router reported no violation. Ordering every wire (`flow/order_wires.py`) joined it (r25o) but dropped every patch of the router (r25t's `routing` failure), so the ordering is out and the item is open again; OpenSTA's `report_parasitic_annotation` does not see such a net (a resistor taken out of one net's SPEF on `gcd` still read no partial driver), and the own check `make check-split-nets` (resistor groups in the SPEF) now finds it on r26's route-stage extraction: a Via2 lands mid-way on a Metal3 segment of another path. The ECO stage of `043e48f` routes each net that the check lists again at its end; SPLIT_NOTE
+- One routed net of r25s (`net27363`, a `sg13g2_buf_1` driving seven gates) has partial parasitics at sign-off; the router reported no violation. Ordering every wire (`flow/order_wires.py`) joined it (r25o) but dropped every patch of the router (r25t's `routing` failure), so the ordering is out and the item is open again; OpenSTA's `report_parasitic_annotation` does not see such a net (a resistor taken out of one net's SPEF on `gcd` still read no partial driver), and the own check `make check-split-nets` (resistor groups in the SPEF) now finds it on r26's route-stage extraction: a Via2 lands mid-way on a Metal3 segment of another path. The ECO stage of `043e48f` routes each net that the check lists again at its end; on r28n it found `net27363` again on the ECO's last extraction, routed it again, and then found no split net (108,345 nets read); no sign-off has judged that database's parasitics yet.
 - Whether r25t's nine Metal2 spacing markers and the kit deck's M2.a and M2.b markers also came from the ordering was not shown; the next sign-off of an ECO result without it will tell.
 - No `make signoff` has ended since the ECO stage changed (`32f0817`): the one at `32f0817` on an earlier machine and r27's ECOs stopped with their sessions, and r28's stopped on `GRT-0703`; so review case 8 and the `record` check stay open. r28a, r28, r28n and r28b were each one `make signoff` command in a fresh checkout, with nothing run by hand between stages.
-- `GRT-0703` ('no segment was found in the routing that connects to the pin position') stopped r28's ECO inside the setup repair of its second round, in the global router's incremental update of a net; the stage now keeps the repair's changes and goes on (`fd62af8`), R28B_NOTE
+- `GRT-0703` ('no segment was found in the routing that connects to the pin position') stopped r28's ECO inside the setup repair of its second round, in the global router's incremental update of a net; the stage now keeps the repair's changes and goes on (`fd62af8`), and in r28b the round did go on (107 cells, 242 nets routed again); its routed result was not reached in this session, so whether the caught error leaves a sound round is not known.
 - The build machine changed between sessions again; on this one r28 reached the routed chip in about 65 minutes on eight threads (global route stage 22 min 35 s, detailed route 27 min 36 s), and an ECO round takes about 40 minutes (r26, on the machine before: 81 minutes of detailed route on seven threads).
 - Only the raw banks' BIST stages are fenced beside their pins; the placer leaves the strip banks' stages up to 283.5 um from their pins (`filt_bank0`) and 20 cells of `filt_bank1`'s stage beside its macro, behind the pin edge (floorplan check on r28). Fencing all eight (r28a) left global route with 624 congested edges over both SRAM strips after five rounds, 8.43 m of wire against 6.58 m and an overflow of 4, though the nets across each strip barely changed in number; the cause inside the router was not found.
 - The raw banks' fences take five rows under each raw bank, and r28's worst path moved from the BIST read register to the capture unit's read register of the same bank (`u_capture.raw1_dout_reg[4]`; -0.254 ns after the tree in `dig_root_test`, the ECO's worst endpoint in both rounds).
