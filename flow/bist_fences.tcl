@@ -16,6 +16,12 @@
 # each strip barely changed in number; the stages of the strip banks had not limited timing. The
 # raw banks' fences lie in the capture zone, clear of both strips.
 #
+# Each fence also holds the capture unit's register of its bank's read word (WFP_FENCE_READ_REGS,
+# bank=register), which takes the macro's output with no gate between: in r28 the fence's five rows
+# pushed u_capture.raw1_dout_reg away from the pins, three buffers and 1.0 ns of wire (setup -0.008 ns
+# on the routed chip, the ECO's worst endpoint in both of its rounds), where the macro's clock to
+# output takes 6.76 ns of the 8.33 ns period at the slow corner.
+#
 # The fences are drawn after global placement, which failed on them as regions (GPL-0304 in r28's
 # first try: the placer counted fixed area of the whole core against each fence and diverged). Each
 # member then moves into its fence, to the x of the macro pin that it connects to, or else to its
@@ -38,10 +44,28 @@ foreach macro [$block getInsts] {
   if {$bank ni $::env(WFP_BIST_FENCES)} {
     continue
   }
+  set reads {}
+  foreach pair $::env(WFP_FENCE_READ_REGS) {
+    lassign [split $pair =] read_bank register
+    if {$read_bank eq $bank} {
+      lappend reads "$register\["
+    }
+  }
   set members {}
+  set read_count 0
   set area 0
   foreach inst [$block getInsts] {
-    if {[string match "${bank}.u_bist.*" [$inst getName]]} {
+    set inst_name [$inst getName]
+    # odb keeps the brackets of a bus register's name escaped
+    set plain [string map {\\ {}} $inst_name]
+    set read 0
+    foreach prefix $reads {
+      if {[string first $prefix $plain] == 0} {
+        set read 1
+      }
+    }
+    incr read_count $read
+    if {$read || [string match "${bank}.u_bist.*" $inst_name]} {
       lappend members $inst
       set master [$inst getMaster]
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
@@ -49,6 +73,9 @@ foreach macro [$block getInsts] {
   }
   if {[llength $members] == 0} {
     error "bist fence: no cell of ${bank}.u_bist"
+  }
+  if {[llength $reads] > 0 && $read_count == 0} {
+    error "bist fence: no read register of $bank ($reads)"
   }
   set box [$macro getBBox]
   set width [expr {[$box xMax] - [$box xMin]}]
@@ -108,7 +135,7 @@ foreach macro [$block getInsts] {
     $inst setLocation $x [expr {$middle - [$master getHeight] / 2}]
   }
   incr fences
-  puts "bist fence $bank: [llength $members] cells, [format %.0f [expr {$area / pow([$block getDbUnitsPerMicron], 2)}]] um2, $rows rows from\
+  puts "bist fence $bank: [llength $members] cells ($read_count read registers), [format %.0f [expr {$area / pow([$block getDbUnitsPerMicron], 2)}]] um2, $rows rows from\
     y [ord::dbu_to_microns $bottom] to [ord::dbu_to_microns $top] um, x [ord::dbu_to_microns $left] to\
     [ord::dbu_to_microns $right] um"
 }

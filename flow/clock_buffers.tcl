@@ -72,13 +72,15 @@ proc split_clock_buffers {} {
   return $split
 }
 
-# far register clock pins as tree leaves of their own: each group of sinks over max_um from their
+# far register and SRAM clock pins as tree leaves of their own: each group of sinks over max_um from their
 # leaf buffer (at most eight, within group_um of the first) leaves that net and gets a buffer of the
 # leaf's own cell beside it, driven from the leaf's input net, so that the group keeps the leaf's
 # depth in the tree instead of gaining a stage behind it (r19's far-sink buffers behind the leaf put
 # a framer flop 0.694 ns after the earliest register). Where the leaf's input net has no room under
-# the fanout limit of 8, the group gets its buffer behind the leaf, as before. Returns the count of
-# new buffers.
+# the fanout limit of 8, the group gets its buffer behind the leaf, as before. SRAM clock pins count
+# since r29: in r28n the dig tree's level-1 buffer drove raw_bank1's port A and frame_bank0's
+# B_BIST_CLK, about 800 um apart, and the latter's slew read 0.670 ns at sign-off (0.595 ns
+# allowed). Returns the count of new buffers.
 proc cluster_far_clock_sinks {max_um group_um} {
   set block [ord::get_db_block]
   set max_distance [ord::microns_to_dbu $max_um]
@@ -99,7 +101,8 @@ proc cluster_far_clock_sinks {max_um group_um} {
     set far {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal]
+          || !([string match sg13g2_*df* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock])} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
@@ -146,7 +149,7 @@ proc cluster_far_clock_sinks {max_um group_um} {
       incr moved [llength $members]
     }
   }
-  puts "clock sinks: $moved register clock pins over $max_um um from their leaf buffer, behind $siblings new\
+  puts "clock sinks: $moved register and SRAM clock pins over $max_um um from their leaf buffer, behind $siblings new\
     leaves beside the old ones and $behind buffers behind them"
   return [expr {$siblings + $behind}]
 }

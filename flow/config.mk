@@ -82,8 +82,10 @@ export PLACE_DENSITY = 0.70
 # scan chains are stitched by location once the cells have places, so that the placement repair
 # buffers the scan enable and the longer links
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_keep.tcl
-# the raw banks' BIST stages are fenced along their pin edges first (run record r28)
+# the raw banks' BIST stages are fenced along their pin edges first (run record r28), and with each
+# its read register of the capture unit, bank=register (run record r29)
 export WFP_BIST_FENCES = raw_bank0 raw_bank1
+export WFP_FENCE_READ_REGS = raw_bank0=u_capture.raw0_dout_reg raw_bank1=u_capture.raw1_dout_reg
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # repair_timing at placement leaves chains of rebuffer cells on some paths; a hook takes them out.
