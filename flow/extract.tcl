@@ -12,6 +12,12 @@ proc extract_corners {prefix} {
   write_spef ${prefix}_slow.spef
   adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef ${prefix}_fast.spef
+  # and back to the nominal scale: the extraction after this one in the same session otherwise comes
+  # out 1/0.88 times the nominal values at both corners, as the ECO stage's extractions after its
+  # first did (on r29's final database a second extraction in one session read every net's
+  # capacitance 13.6% higher at both corners, and the first one's values again after this reset;
+  # run record r29)
+  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
   read_spef -corner slow ${prefix}_slow.spef
   read_spef -corner fast ${prefix}_fast.spef
 }

@@ -358,3 +358,23 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      -
      -
      -
+   * - r28c
+     - r28's checkout (``fd62af8``), six threads, r28b's ``make signoff`` command again
+     - ECO round 1, stopped in its antenna repair to give its cores to r29
+     - round 1 as r28 and r28b, line for line, up to its routes
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r29
+     - ``bc9ac3b``; the flow of ``0e26efb`` (the capture unit's raw read registers in the raw banks' fences, far SRAM clock pins as tree leaves), eight threads, one ``make signoff`` in a fresh clone with an empty build folder
+     - the ECO (three rounds) and the last stage; its views, sign-off and own checks still running at the commit that added this row
+     - -0.930 after placement repair (``out_clk`` only); -0.054 after the tree (``u_capture`` in ``dig_root_test``); -0.049 at global route (estimates); -0.784 routed (``u_framer``, two weak drivers on long wires; then ``u_spi`` into ``u_regs``); after ECO rounds 1, 2 and 3 -0.430, -0.124, -0.109 on the ECO's own extractions, which were 1/0.88 too high (run record r29); met in the flow's report on the ECO result (fresh session)
+     - -0.059 at global route; -1.665 routed
+     - routed -0.053 slow, -0.159 fast; met after the ECO
+     - none at global route (6.68 m of wire)
+     - 197 antenna nets routed; 6 slew misses at the ECO's end, on its inflated extraction
+     -
+     - as r26

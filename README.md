@@ -23,8 +23,9 @@ r26, the route stage of the flow of `778ba0a` from synthesis on a newly laid bui
 r27 repeated that route stage figure for figure on the next machine (eight threads, 1 h 12 min to the routed chip), then tried the ECO that routes only the nets it touched (review case 4) twice and failed both times (the router stopped on reading back wires at SRAM and pad pins, `DRT-1010`; with those wires cleared too its first pass read 766,733 violations, as e20 and r15 had), so the ECO draws every wire again; its ECO runs stopped with their session after two and three rounds, whose repair left its last miss each time at the read of `raw_bank1` into its BIST stage, whose registers the placer had put 520 to 560 um from the macro ([runs/r27_closure.rst](runs/r27_closure.rst)).
 r28 fences the raw banks' BIST stages beside their pins (`flow/bist_fences.tcl`; fencing all eight banks, r28a, congested global route over both SRAM strips and was stopped) and was run as one `make signoff` from a fresh checkout of `baded81`; beside it r28n ran r27's flow to its end ([runs/r28_closure.rst](runs/r28_closure.rst)).
 On r28's routed chip setup read -0.008 ns on one endpoint (r28n: met) and global route -0.014 ns (r28n: -0.154 ns), but its ECO stopped in its second round with `GRT-0703` inside the global router's incremental update during the setup repair; r28b runs that ECO again with the error caught (`fd62af8`). Each ECO round so far has lost 0.4 to 0.6 ns between what its repair reached and what its own routes read (r28: +0.182 to -0.402 ns; r28n: -0.033 to -0.526 ns), since every wire is drawn again (review case 4). r28n, r27's flow without fences, ended its ECO after three rounds at -0.186 ns on its own extraction, its split-net repair found and rerouted `net27363` and then none, and sign-off's timing checks alone on its final database read setup -0.180 ns on five `raw_bank1` reads (the worst into its BIST stage), hold +0.053 ns, parasitics, antenna and clocks passed, and one SRAM clock pin over its slew limit (`frame_bank0` `B_BIST_CLK`, 0.670 ns for 0.595 ns at the slow corner); the rest of sign-off did not run on it. No whole sign-off has run since r25t.
+r29 (`0e26efb`) also fences each raw bank's read register of the capture unit beside its pins and gives far SRAM clock pins tree leaves of their own, and is the first closure run that went from an empty build folder in a fresh clone through every stage as one `make signoff`, with nothing by hand ([runs/r29_closure.rst](runs/r29_closure.rst)). No SRAM read limits it any more: global route read -0.049 ns, the routed chip -0.784 ns on two weak drivers of a framer path that the ECO's first capacitance repair buffered, and the ECO's three rounds read -0.430, -0.124 and -0.109 ns on their own extractions, each time the worst at `u_regs.read_data[9]`, the end of a crossing from the SPI unit whose start drives all its loads through three hold delay cells (2.0 ns at the slow corner) that only its scan link needs, and that link only about 0.03 ns of them in the `shift` mode's own timing; the flow's hold view of the test clocks, which repairs every mode at once with both corners loaded, is the cause to fix next. Those ECO figures are pessimistic: every extraction after the first in a session came out 1/0.88 times too high at both corners (tried on r29's final database: every one of its 108,441 nets), so the ECO repaired its later rounds and judged every round on wires 27% over nominal at the slow corner, where sign-off takes 12%; the flow's own report in a session of its own read setup and hold met on the ECO's final database (`5_4_timing`). `flow/extract.tcl` now resets the scale after each extraction (the commit after `0e26efb`; no layout run has used it). At this commit r29's last stage, views, whole sign-off and own checks were still running; the sign-off figures below are older runs'.
 Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze).
-Open: timing closure (r28n at sign-off's timing checks: setup -0.180 ns on five `raw_bank1` reads, one SRAM clock pin's slew; the ECO's reroute undoes part of each round's repair; r28's fenced layout has no ECO result yet), the closing clean-clone `make signoff`, the power and test analyses and hand-off notes at the closing run, and release 1.0; each figure below names its run.
+Open: timing closure (r29's sign-off not yet read; the crossing's hold padding; how much of each ECO round's apparent loss was the extraction's scale), the closing clean-clone `make signoff` with a whole sign-off that passes, the power and test analyses and hand-off notes at the closing run, and release 1.0; each figure below names its run.
 The runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
@@ -92,13 +93,14 @@ The flow has changed since (`58a104c`: the tree stage's fanout split; `3af749a`:
 - r25's ECO (both rounds) took away every hold miss and antenna net of r25s, but on its own routes left setup at -0.028 ns on one SRAM read (`raw_bank1` `B_DOUT[4]` into its BIST stage) and two of its fanout buffers over the capacitance limit (r25q); the repair is still partly undone when the ECO draws the wires again (review case 4): in r28 and r28n each round's own routes read 0.4 to 0.6 ns below what its repair had reached. Routing only the touched nets failed in three attempts (r15, e20, r27: the router stopped with `DRT-1010` on reading back untouched wires at SRAM and pad pins, and with those cleared too its first pass read 766,733 violations), so the ECO draws every wire again. One more round on that result (r25t) met setup, hold, slew, capacitance and fanout at the whole sign-off, whose `routing` then failed on the wire ordering (above).
 - One routed net of r25s (`net27363`, a `sg13g2_buf_1` driving seven gates) has partial parasitics at sign-off; the router reported no violation. Ordering every wire (`flow/order_wires.py`) joined it (r25o) but dropped every patch of the router (r25t's `routing` failure), so the ordering is out and the item is open again; OpenSTA's `report_parasitic_annotation` does not see such a net (a resistor taken out of one net's SPEF on `gcd` still read no partial driver), and the own check `make check-split-nets` (resistor groups in the SPEF) now finds it on r26's route-stage extraction: a Via2 lands mid-way on a Metal3 segment of another path. The ECO stage of `043e48f` routes each net that the check lists again at its end; on r28n it found `net27363` again on the ECO's last extraction, routed it again, and then found no split net (108,345 nets read); no sign-off has judged that database's parasitics yet.
 - Whether r25t's nine Metal2 spacing markers and the kit deck's M2.a and M2.b markers also came from the ordering was not shown; the next sign-off of an ECO result without it will tell.
-- No `make signoff` has ended since the ECO stage changed (`32f0817`): the one at `32f0817` on an earlier machine and r27's ECOs stopped with their sessions, and r28's stopped on `GRT-0703`; so review case 8 and the `record` check stay open. r28a, r28, r28n and r28b were each one `make signoff` command in a fresh checkout, with nothing run by hand between stages.
-- `GRT-0703` ('no segment was found in the routing that connects to the pin position') stopped r28's ECO inside the setup repair of its second round, in the global router's incremental update of a net; the stage now keeps the repair's changes and goes on (`fd62af8`), and in r28b the round did go on (107 cells, 242 nets routed again); its routed result was not reached in this session, so whether the caught error leaves a sound round is not known.
-- The build machine changed between sessions again; on this one r28 reached the routed chip in about 65 minutes on eight threads (global route stage 22 min 35 s, detailed route 27 min 36 s), and an ECO round takes about 40 minutes (r26, on the machine before: 81 minutes of detailed route on seven threads).
-- Only the raw banks' BIST stages are fenced beside their pins; the placer leaves the strip banks' stages up to 283.5 um from their pins (`filt_bank0`) and 20 cells of `filt_bank1`'s stage beside its macro, behind the pin edge (floorplan check on r28). Fencing all eight (r28a) left global route with 624 congested edges over both SRAM strips after five rounds, 8.43 m of wire against 6.58 m and an overflow of 4, though the nets across each strip barely changed in number; the cause inside the router was not found.
-- The raw banks' fences take five rows under each raw bank, and r28's worst path moved from the BIST read register to the capture unit's read register of the same bank (`u_capture.raw1_dout_reg[4]`; -0.254 ns after the tree in `dig_root_test`, the ECO's worst endpoint in both rounds).
-- The BIST stage trees' level-1 buffers of `filt_bank0` drove 16 loads on r25s; the tree stage now splits every clock buffer over 8 (`58a104c`, seen to split exactly those two on r25's tree-stage database; in r27's and r28's layouts, which no sign-off has judged).
-- The scan check could not read r25s's netlist: placement repair (its buffer removal) had taken out the constant-input scan-out driver of chain 7 after stitching, so the chain's end has no driver by that name; sign-off's gate-level runs pass without it. Keeping the drivers by dont_touch after stitching made placement's `repair_design` stop on the chain-end net (RSZ-3006, in a CI rehearsal of `58a104c`), so that was taken back; open. The bad cases of the scan shift and of the interface timing failed on r25s for the same reason and for want of views at the time.
+- r29 is the first `make signoff` since the ECO stage changed (`32f0817`) to get through its ECO and last stage: one command in a fresh clone with an empty build folder, nothing run by hand. Its record so far is [runs/r29_closure.rst](runs/r29_closure.rst); its sign-off and own checks had not ended at this commit, so review case 8 and the `record` check stay open until they have.
+- `GRT-0703` ('no segment was found in the routing that connects to the pin position') stopped r28's ECO inside the setup repair of its second round, in the global router's incremental update of a net; the stage now keeps the repair's changes and goes on (`fd62af8`), and in r28b the round did go on (107 cells, 242 nets routed again); neither r28b nor r28c (the same command again, stopped in round 1 to give its cores to r29) reached its routes, and r29's rounds met no `GRT-0703`, so whether the caught error leaves a sound round is still not known.
+- On this machine r29 took 11 minutes from the clone to the placed chip, 8 minutes for the tree, 29 min 35 s for the global route stage and 37 min 37 s for detailed routing (87 minutes to the routed chip) (eight threads; r28c's ECO ran beside it for part of that), and each ECO round about 50 minutes with its antenna passes.
+- Only the raw banks' BIST stages and their capture read registers are fenced beside their pins (60.5 um at most, floorplan check and layout on r29); the placer leaves the strip banks' stages up to 283.5 um from their pins (`filt_bank0`) and 20 cells of `filt_bank1`'s stage beside its macro, behind the pin edge. Fencing all eight (r28a) left global route with 624 congested edges over both SRAM strips after five rounds, 8.43 m of wire against 6.58 m and an overflow of 4, though the nets across each strip barely changed in number; the cause inside the router was not found. The strip banks' reads have not limited timing in any run since the BIST stage went in.
+- The hold repair under the flow's SDC pads a register's whole fanout where only its scan link needs the delay: `u_spi.request_address[5]` drives `u_regs` through three `sg13g2_dlygate4sd3_1` (2.0 ns slow) for a link to `u_capture.shot_skip_count[0]/SCD` that needs about 0.03 ns of them in the `shift` mode's own timing (fast corner, a session of its own on r29's routed chip), and that crossing was the ECO's worst endpoint after each of r29's rounds. The flow's comment on the digitizer bus already records the cause, the test clocks' slow-corner trunk latency at the fast corner behind the root muxes; not yet fixed.
+- After the ECO's antenna passes, its split of clock buffers over 8 loads counts antenna diodes as loads: in r29's second round it split `wire34014`, a repair buffer of placement on the dig clock that drives the frame banks' port B clocks, because it 'drove 13 loads'. Whether that is so, and the split's effect on the frame banks' read clock, was not looked at further.
+- The BIST stage trees' level-1 buffers of `filt_bank0` drove 16 loads on r25s; the tree stage now splits every clock buffer over 8 (`58a104c`; on r29's tree the two of `filt_bank0` were split again; no sign-off has judged a layout with it).
+- The scan check could not read r25s's netlist: placement repair had taken out the constant-input scan-out driver of chain 7 after stitching. On r28n's final netlist (the flow of `c8adf8d`, whose placement repair keeps those drivers through the setup repair) the scan check passes (eight chains of 1,227 or 1,228 flops, 9,823 scan flops) and so does the shift simulation of every chain (own checks run alone on that netlist); on r29 they run in its `make signoff`.
 - The review's case 8 (no step by hand in the closing run) is open: r23 to r25 ran stage by stage from scripts, r25's detailed route ran past the gate by hand, and r25s's last stage and views ran by hand; r28's runs had no step by hand, but none reached sign-off.
 - A lane whose two slowest multiplies each take two cycles (a trial branch, not merged) met every check of the bench, but counted from the SRAM read its lane latency is 14 cycles, over the requirements' 12; the current lane is at 12 from the read (10 from its input registers), so no lane stage can be added.
 - Sign-off's top-layer item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so in signoff 1.6d; `scripts/check_signal_layers.py` stands in and passes (r19).
