@@ -149,7 +149,7 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - Far registers become leaves of their own beside the old leaf, at the same depth; SRAM clock pins join one stage above the leaf instead of two, each behind a buffer of its own beside the leaf's driver; a clock gate whose registers run more than 0.15 ns early gets buffers ahead of it; the own check reads sign-off's slow-corner wires over every ``core_clk`` sink, SRAM clock pins included (r19 there: 3.192 ns, 0.719 ns).
      - ``make check-clock-tree`` after sign-off
-     - in part: r21 reads 3.178 ns and 0.689 ns over every sink (r19: 3.192, 0.719 on sign-off's wires), four BIST read registers behind the capture gate earliest at 2.490 ns, the rest within 0.571 ns; r22 moves those registers behind gates of their own. The SRAM clock pins now have a buffer each beside the leaf's driver, since hanging them on the leaves' input nets stretched those nets over the macros and made their leaves the latest sinks (r22 at global route: 3.684 ns against a median of 3.205 ns); r25 at the tree stage: registers 3.121 ns / 0.373 ns, SRAM clock pins 2.785 to 2.940 ns (placement parasitics); on r25s's routed database, on sign-off's slow-corner wires, insertion 3.065 ns and skew 0.584 ns over every ``core_clk`` sink: PASS, before the ECO (which adds hold buffers, not clock buffers); far SRAM clock pins now become leaves of their own as far registers do (r29: ``frame_bank0``'s ``B_BIST_CLK``, whose slew read 0.670 ns for 0.595 ns on r28n, and each raw bank's port A); r29's sign-off, own clock check included, had not ended when this was written
+     - in part: r21 reads 3.178 ns and 0.689 ns over every sink (r19: 3.192, 0.719 on sign-off's wires), four BIST read registers behind the capture gate earliest at 2.490 ns, the rest within 0.571 ns; r22 moves those registers behind gates of their own. The SRAM clock pins now have a buffer each beside the leaf's driver, since hanging them on the leaves' input nets stretched those nets over the macros and made their leaves the latest sinks (r22 at global route: 3.684 ns against a median of 3.205 ns); r25 at the tree stage: registers 3.121 ns / 0.373 ns, SRAM clock pins 2.785 to 2.940 ns (placement parasitics); on r25s's routed database, on sign-off's slow-corner wires, insertion 3.065 ns and skew 0.584 ns over every ``core_clk`` sink: PASS, before the ECO (which adds hold buffers, not clock buffers); far SRAM clock pins now become leaves of their own as far registers do (r29: ``frame_bank0``'s ``B_BIST_CLK``, whose slew read 0.670 ns for 0.595 ns on r28n, and each raw bank's port A); on r29's final database, on sign-off's slow-corner wires, insertion 3.080 ns and skew 0.534 ns over every ``core_clk`` sink (own check PASS), clock-pin slew 89.5 ps and sign-off ``clocks`` passed, and ``frame_bank0``'s ``B_BIST_CLK`` met its slew limit
    * - F6
      - The power window: sign-off averaged the whole workload, reset, configuration and search included.
      - moderate
@@ -167,7 +167,7 @@ Every fix below is in the specification; the last column names the test or run t
      - moderate
      - The closure's last run is ``make signoff`` on a clean clone with no step by hand.
      - the closing run's record
-     - open: r29 was one ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --record"`` in a fresh clone of ``0e26efb`` with an empty build folder, nothing by hand, and passed through every stage to its ECO result (run record r29); its sign-off had not ended when this was written. Before it: r28a, r28, r28n and r28b were each one ``make signoff`` command in a fresh checkout, with nothing run by hand between stages, but none has reached sign-off (r28a was stopped at global route, r28 stopped on ``GRT-0703`` in its ECO, r28n was stopped in its views once its final database existed, to run sign-off's timing checks alone on it, and r28b had not ended at the commit that last changed this table); r21 to r25 ran steps by hand (run records r21 and r23)
+     - open: r29 was one ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --record"`` in a fresh clone of ``0e26efb`` with an empty build folder, nothing by hand, and ran through every stage, the whole sign-off and the own checks with no step by hand (run record r29); its sign-off failed (``electrical`` on one net, ``routing`` on the ECO's missing patches, ``drc`` on six M2.b markers), so the closing run is still to come. Before it: r28a, r28, r28n and r28b were each one ``make signoff`` command in a fresh checkout, with nothing run by hand between stages, but none has reached sign-off (r28a was stopped at global route, r28 stopped on ``GRT-0703`` in its ECO, r28n was stopped in its views once its final database existed, to run sign-off's timing checks alone on it, and r28b had not ended at the commit that last changed this table); r21 to r25 ran steps by hand (run records r21 and r23)
    * - F9
      - The floorplan's north-east is closed to logic while nets detour round both strips.
      - moderate

@@ -40,9 +40,9 @@ The memories' array supply ``VDDARRAY!`` is tied to VDD inside the core.
 Supply currents
 ---------------
 
-The figures below come from sign-off's power and IR checks over the workload's peak-load window (twenty shots at 10 kHz with six-component fits, typical corner) on the routed layout of r19, and from ``make power-report`` on that output (``runs/r19_eco/power``).
-The core draws 122.8 mW in the window, of which 106.0 mW (88.4 mA at 1.2 V) comes from VDD through the cells and macros and 16.7 mW is the pads' own power.
-The static drop at 1.25 times that power is 17.8 mV on VDD and 17.3 mV on VSS (1.48% and 1.44%), within 2% of the supply.
+The figures below come from sign-off's power and IR checks over the workload's peak-load window (twenty shots at 10 kHz with six-component fits, typical corner) on the final layout of r29, and from ``make power-report`` on that output (``runs/r29_closure/r29_power_report.txt``).
+The chip draws 123.8 mW in the window, of which 107.1 mW (89.2 mA at 1.2 V) comes from VDD through the cells and macros and 16.7 mW is the pads' own power.
+The static drop at 1.25 times that power is 4.96 mV on VDD and 5.45 mV on VSS (0.413% and 0.454%), within 2% of the supply; at the window's power it is 0.331% and 0.364%, within the 1.6% of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -51,29 +51,21 @@ The static drop at 1.25 times that power is 17.8 mV on VDD and 17.3 mV on VSS (1
      - Current in the window
      - At 1.25 times
    * - ``pad_vdd_south_0``, ``_1``, ``_2``
-     - 24.5, 0.3, 20.6 mA
-     - 30.7, 0.3, 25.7 mA
+     - 18.3, 12.2, 16.2 mA
+     - 22.9, 15.3, 20.2 mA
    * - ``pad_vdd_north_0``, ``_1``, ``_2``
-     - 23.0, 0.3, 19.7 mA
-     - 28.7, 0.4, 24.6 mA
+     - 16.3, 11.2, 15.0 mA
+     - 20.4, 14.0, 18.8 mA
    * - ``pad_vss_south_0``, ``_1``, ``_2``
-     - 21.0, 0.3, 23.5 mA
-     - 26.2, 0.3, 29.4 mA
+     - 19.0, 13.2, 15.9 mA
+     - 23.8, 16.5, 19.9 mA
    * - ``pad_vss_north_0``, ``_1``, ``_2``
-     - 20.4, 0.3, 22.9 mA
-     - 25.5, 0.4, 28.6 mA
+     - 16.4, 10.9, 13.8 mA
+     - 20.5, 13.6, 17.3 mA
 
 The kit states no current rating for the core supply pads, so these currents are not judged against one.
-
-The middle pad of each group carries almost no current, and the core ring is not fed from the north and south edges as the specification's floorplan plans.
-In the routed database the TopMetal2 links from the pad ring to the core rings on those edges stop short of the rings.
-VDD's 28 links end 2 um from its ring (on the south edge the links reach 333.38 um and the ring starts at 335.38 um, on the north edge the links start at 2,369.32 um and the ring ends at 2,367.32 um).
-VSS's links end at the same lines, 15 um from its ring, which lies inside VDD's.
-The links on the east and west edges reach the rings.
-The current therefore runs from the bond pads along the pad ring's own rails to the east and west links, and the outer pads, nearer those edges, carry it.
-The drop maps show the same: the lowest drop lies along the east and west sides of the core, not along the north and south.
-Sign-off's grid and LVS checks do not see this, because each rail's pad ring and core ring are still one net through the east and west links.
-The figures above are those of this layout as it is.
+Every core supply pad is linked to its ring on the north and south edges (``make check-supply-links``, passed on r29), and each pad carries between 10.9 and 19.0 mA; on r19, whose links on those edges stopped short of the rings, the middle pads carried almost none and the drop at 1.25 times reached 1.48%.
+The worst electromigration figure at 1.25 times the window's power is 36.34% of the DC limit on a Metal1 rail segment of VDD, against 70% (own check on r29); the report gives each layer's worst segment and each cut layer's worst via.
 
 Clocks and modes
 ================
@@ -124,7 +116,7 @@ The figures include the SDC's 5% derates and its clock uncertainty, so they are 
 
 .. begin func timing, written by scripts/interface_timing.py
 
-Run r19: the final database with each corner's SPEF from the views and ``wfp_func.sdc``, one corner a session (``make interface-timing``).
+Run r29: the final database with each corner's SPEF from the views and ``wfp_func.sdc``, one corner a session (``make interface-timing``).
 Times are in ns at the pins, against the edge of the named clock at its own pin, with the SDC's derates, clock uncertainty and 10 pF loads.
 
 .. list-table::
@@ -139,81 +131,81 @@ Times are in ns at the pins, against the edge of the named clock at its own pin,
    * - ``dig_data[15:0]`` to ``dig_clk``
      - setup before the edge
      - at most 5.5
-     - 5.189
-     - 3.444
-     - 2.482
+     - 4.568
+     - 3.041
+     - 2.195
    * -
      - hold after the edge
      - at most 0
-     - -2.207
-     - -1.282
-     - -0.787
+     - -1.895
+     - -1.086
+     - -0.665
    * - ``out_data[15:0]`` and ``out_valid`` to ``out_clk``
      - earliest change after the edge
      - at least 0
-     - 1.588
-     - 0.779
-     - 0.364
+     - 1.107
+     - 0.466
+     - 0.155
    * -
      - latest change after the edge
      - at most 6
-     - 4.583
-     - 3.031
-     - 2.175
+     - 3.981
+     - 2.580
+     - 1.816
    * -
      - stable in each 10 ns period
      -
-     - 7.005
-     - 7.748
-     - 8.189
+     - 7.126
+     - 7.886
+     - 8.339
    * - ``dig_gate`` to ``out_clk``
      - earliest change after the edge
      - at least 0
-     - 1.661
-     - 0.783
-     - 0.353
+     - 1.586
+     - 0.790
+     - 0.388
    * -
      - latest change after the edge
      - at most 5
-     - 3.669
-     - 2.366
-     - 1.658
+     - 3.312
+     - 2.207
+     - 1.616
    * -
      - stable in each 10 ns period
      -
-     - 7.992
-     - 8.417
-     - 8.695
+     - 8.274
+     - 8.583
+     - 8.772
    * - ``spi_mosi`` and ``spi_cs_n`` to ``spi_sclk``
      - setup before the edge
      - at most 22
-     - 7.232
-     - 4.753
-     - 3.539
+     - 8.348
+     - 5.530
+     - 4.028
    * -
      - hold after the edge
      - at most 0
-     - -3.784
-     - -2.233
-     - -1.386
+     - -4.711
+     - -2.865
+     - -1.780
    * - ``spi_miso`` to ``spi_sclk``
      - earliest change after the edge
      - at least 0
-     - 6.475
-     - 3.839
-     - 2.555
+     - 7.006
+     - 4.131
+     - 2.723
    * -
      - latest change after the edge
      - at most 20
-     - 8.847
-     - 5.903
-     - 4.408
+     - 9.190
+     - 6.091
+     - 4.517
    * -
      - stable in each 40 ns period
      -
-     - 37.628
-     - 37.936
-     - 38.147
+     - 37.816
+     - 38.040
+     - 38.206
 
 .. end func timing
 
@@ -301,13 +293,13 @@ The data on ``dig_data[i]`` is taken at each rising edge of ``core_clk``, and ``
 ``out_data[15:8]``, ``out_valid`` and ``dig_gate`` show their own registers, which lie on chains, so they change while shifting.
 The chains are stitched by location: chain 0 takes the southmost band of flops and chain 7 the northmost, each running west to east in 40 um columns.
 ``python3 scripts/check_scan.py NETLIST --json FILE`` lists the flops of each chain from its input to its output, with the chain's length and whether it inverts.
-On the final netlist of r19 chains 0 to 6 hold 1,159 flops and chain 7 holds 1,160 (9,273 scan flops), and no chain inverts, so a flush of one chain length takes 1,160 edges, 46.4 us at 40 ns.
-The shift simulation of r19's final netlist passed three chain lengths of pseudo-random data through every chain (``make scan-shift``).
+On the final netlist of r29 chain 0 holds 1,227 flops and chains 1 to 7 hold 1,228 (9,823 scan flops), and no chain inverts, so a flush of one chain length takes 1,228 edges, 49.1 us at 40 ns.
+The shift simulation of r29's final netlist passed three chain lengths of pseudo-random data through every chain (``make scan-shift``).
 Timing at the tester's pins in the ``shift`` mode:
 
 .. begin shift timing, written by scripts/interface_timing.py
 
-Run r19: the final database with each corner's SPEF from the views and ``wfp_shift.sdc``, one corner a session (``make interface-timing``).
+Run r29: the final database with each corner's SPEF from the views and ``wfp_shift.sdc``, one corner a session (``make interface-timing``).
 Times are in ns at the pins, against the edge of the named clock at its own pin, with the SDC's derates, clock uncertainty and 10 pF loads.
 
 .. list-table::
@@ -322,33 +314,33 @@ Times are in ns at the pins, against the edge of the named clock at its own pin,
    * - chain inputs ``dig_data[7:0]`` to ``core_clk``
      - setup before the edge
      - at most 30
-     - 4.533
-     - 2.933
-     - 2.067
+     - 4.343
+     - 2.801
+     - 1.975
    * -
      - hold after the edge
      - at most 0
-     - -1.467
-     - -0.799
-     - -0.446
+     - -1.079
+     - -0.538
+     - -0.256
    * - chain outputs ``out_data[7:0]`` to ``core_clk``
      - earliest change after the edge
      - at least 0
-     - 8.305
-     - 4.995
-     - 3.358
+     - 8.082
+     - 4.864
+     - 3.265
    * -
      - latest change after the edge
      - at most 30
-     - 11.145
-     - 6.981
-     - 4.818
+     - 10.168
+     - 6.450
+     - 4.557
    * -
      - stable in each 40 ns period
      -
-     - 37.160
-     - 38.014
-     - 38.540
+     - 37.914
+     - 38.414
+     - 38.708
 
 .. end shift timing
 
@@ -359,7 +351,7 @@ Set ``mbist_en`` high and ``test_mode`` and ``scan_en`` low, and run ``core_clk`
 ``dig_clk`` is not needed, since the dig root runs on ``core_clk`` and the dig side is held in reset, so ``out_valid`` and ``dig_gate`` stay low.
 The BIST starts once the core reset is released and runs once on all eight macros in parallel.
 It runs March C− (ten operations at each of 512 addresses, the 256-word macros on the lower half) with a solid and then a checkerboard background, 10,240 core cycles of operations, about 85.4 us at 120 MHz.
-In the testbench's ``mbist`` run ``mbist_done`` rose 8,536 digitizer cycles (85.36 us) after a start 10 core cycles behind the rise of ``rst_n``, on the RTL and on the final netlist of r19 (sign-off ``bench`` and ``gatesim``).
+In the testbench's ``mbist`` run ``mbist_done`` rose 8,536 digitizer cycles (85.36 us) after a start 10 core cycles behind the rise of ``rst_n``, on the RTL and on the final netlist of r19 (sign-off ``bench`` and ``gatesim``), before the BIST register stage beside each macro delayed ``mbist_done`` by one core cycle; sign-off's ``bench`` and ``gatesim`` pass the BIST on r29's RTL and final netlist, whose rise time was not read out.
 A tester should allow at least 90 us, or poll ``mbist_done``.
 
 A pass is ``mbist_done`` high with ``mbist_fail`` low, ``MBIST_STATUS`` reading 0x0100, ``STATUS`` bit 6 set and bit 7 clear, and ``IRQ_STATUS`` bit 5 set.

@@ -8,11 +8,14 @@ set block [ord::get_db_block]
 # stage
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# extracted wires at each corner as sign-off scales them
+# extracted wires at each corner as sign-off scales them, each extraction in a process of its own so
+# that the wires in memory keep the router's patches for the database that the stage writes (r29's
+# was written after an extraction in this session, and sign-off's routing check failed on 18,310
+# Min_Area markers; flow/extract.tcl)
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_buffers.tcl]
 set ::eco_spef $::env(RESULTS_DIR)/5_4_eco_before
-extract_corners $::eco_spef
+extract_corners_apart $::eco_spef
 
 proc net_signature {net} {
   set pins {}
@@ -213,7 +216,7 @@ proc eco_misses {} {
 for {set round 1} {1} {incr round} {
   eco_round $round
   set ::eco_spef $::env(RESULTS_DIR)/5_4_eco_round$round
-  extract_corners $::eco_spef
+  extract_corners_apart $::eco_spef
   lassign [eco_misses] setup hold drv
   puts "eco after round $round: worst setup slack [format %.3f [expr {$setup * 1e9}]] ns, worst hold slack\
     [format %.3f [expr {$hold * 1e9}]] ns, $drv slew, capacitance and fanout misses"
@@ -259,7 +262,7 @@ proc split_net_repair {} {
     puts "eco split-net pass $pass: [llength $names] nets routed again"
     detailed_route {*}$::eco_route_args
     set ::eco_spef $::env(RESULTS_DIR)/5_4_eco_split$pass
-    extract_corners $::eco_spef
+    extract_corners_apart $::eco_spef
   }
   puts "eco: nets still split after three passes, listed in $list"
 }

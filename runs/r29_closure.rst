@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 r29: the capture unit's read registers fenced, SRAM clock pins as leaves
-=====================================================================
+========================================================================
 
 r29 is one ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --record"`` in a fresh clone of ``0e26efb`` whose build folder started empty (RTL ``bc9ac3b``), with nothing run by hand between its stages.
 Beside it r28c ran r28b's command again in r28's checkout (``fd62af8``, six threads), to carry r28's ECO through; it was stopped in its first ECO round, figure for figure as r28b so far, to give its cores to r29, since its sign-off could not have ended inside this session.
@@ -100,10 +100,67 @@ The cells came from the hold repair under the flow's own SDC, which repairs ever
 So the functional crossing into ``u_regs`` carries 2.0 ns of hold padding that no mode needs; on the final database with the right extraction the crossing meets setup (the flow's report: no endpoint below zero), but it is the path with the least room.
 This is the cause to fix before the next layout run: the hold padding of a scan link belongs on the link's own branch, or the flow's hold view of the test clocks must not be pessimistic by the trunk's corner spread; neither was changed in r29.
 
+The ECO's database without the router's patches
+===============================================
+
+The ECO stage wrote its database after its last extraction, in the same session, and sign-off's ``routing`` check on r29 read 15,555 Metal2, 2,063 Metal3 and 692 Metal4 Min_Area markers and 12 Metal2 spacing markers, as it had on r25t; sign-off notes that no wire has a patch and that ``extract_parasitics`` drops them.
+r25t's markers had been put down to the step that ordered every wire (``flow/order_wires.py``, taken out after r25t); r29 had no such step.
+On r29's route-stage database (``5_3_fillcell.odb``, written before any extraction) one session counted 192,581 patches on 107,859 routed nets, the same after an extraction by another process, and none after an extraction in the session itself; the SPEFs of the two extractions are identical.
+``extract_corners_apart`` (``flow/extract.tcl``, ``flow/extract_apart.tcl``) now writes the database to a file, extracts it in a process of its own and reads the SPEFs back, and the ECO stage uses it for each of its extractions, so the database that it writes keeps the router's patches (at the commit after ``29feca1``; no layout run has used it).
+The route stage's database and the final stage's views are written by sessions that do not extract before writing.
+
 Sign-off
 ========
 
-At the commit that records this run, r29's command was still running: its last stage had begun (fill, GDS), and its views, the whole sign-off (``--record``) and the own checks were still to come; their figures are not in this record.
+The last stage (fill, seal ring, GDS), the views and the whole sign-off (signoff 1.6d, ``-j 8 --record``) ran inside the same command, which ended 6 h 03 min after it started: **SIGNOFF FAIL**, 25 checks passed, ``routing``, ``drc`` and ``electrical`` failed, and six did not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on r29
+   * - ``slack``
+     - PASS, every mode and corner: setup +0.125 ns at the slow corner in ``func`` and ``mbist`` (``u_fit_solver.right0[1]`` to ``right_shift[4]``), hold +0.043 ns at the fast corner (``u_fit_control.model0_a_men`` to ``model_bank0.u_macro/A_MEN``), +0.218 ns at the slow corner; recovery, removal, output setup and hold and pulse widths met
+   * - ``electrical``
+     - FAIL on one net in every mode at the slow corner: ``_338735_`` (an ``sg13g2_nor4_2`` of ``raw_bank0``'s BIST compare, placed 540 um south of its register) drives ``raw_bank0.u_bist.bist_flags[6]/D`` with no buffer, 2.628 ns of slew for 2.507 ns; capacitance and fanout met at every corner, and slew at the typical and fast corners; ``frame_bank0``'s ``B_BIST_CLK`` (r28n's miss) is met
+   * - ``routing``
+     - FAIL: 15,555 Metal2, 2,063 Metal3 and 692 Metal4 Min_Area markers and 12 Metal2 spacing markers, the database without the router's patches (above); and the ``top_layer`` item, the 49 signal ports' TopMetal2 pins on their bond pads (the pending ``tool:`` row)
+   * - ``drc``
+     - FAIL: six M2.b markers (Metal2 space or notch), among them (642.88, 496.63) um, where ``routing`` also put a Metal2 spacing marker on net ``_031946_``; whether missing patches make these notches was not shown. The kit's extra rules were not run (over 10,000 cells), and the 899 Pad.fR markers where bond pads meet their I/O cells are not counted
+   * - ``lvs``
+     - PASS (the macros, bond pads and I/O fillers as black boxes)
+   * - ``parasitics``
+     - PASS: none of 108,441 nets with no or partial parasitics at any corner
+   * - ``antenna``
+     - PASS
+   * - ``clocks``
+     - PASS: clock-pin slew at the typical corner 89.5 ps (150 ps allowed); port skew within limits in every mode
+   * - ``ir``
+     - PASS: 0.331% on VDD and 0.364% on VSS (1.6% allowed) over the peak-load window
+   * - ``power``
+     - PASS: 123.8 mW in the peak-load window (typical corner, workload run)
+   * - ``bench``, ``gatesim``, ``equiv``, ``rtl``, ``mutants``, ``coverage``, ``crossings``, ``design``, ``size``, ``structure``, ``placement``, ``macros``, ``grid``, ``corners``, ``constrained``, ``exceptions``, ``sdc``, ``goals``
+     - PASS; shot cycles 8,182, dropped shots 0
+   * - ``lock``
+     - not applicable in the clone's folder (no locked limits beside it); ``signoff run --only lock`` in the working checkout at the commit after r29's passed
+   * - ``record``
+     - not applicable: it wrote 22 figures to ``runs/signoff.csv`` (committed with this record), against which the next ``--record`` run compares
+   * - ``frozen``, ``rebuilt``, ``levels``, ``faults``
+     - not applicable in this configuration
+
+The own checks ran after it in the same command, on the same final database and sign-off's outputs:
+
+* clock tree: insertion 3.080 ns and skew 0.534 ns over every ``core_clk`` sink on sign-off's slow-corner wires, SRAM clock pins included (PASS);
+* electromigration at 1.25 times the peak-load power: 36.34% of the DC limit at worst (a Metal1 rail segment of VDD; VSS 23.67%), against 70% (PASS);
+* utilization 60.62% (PASS); signal layers (PASS); scan enables 0 under ``wfp_func.sdc`` and ``wfp_mbist.sdc`` on all 9,831 SCE pins (PASS);
+* scan chains: eight of 1,227 or 1,228 flops, none inverting (PASS), and the shift simulation of every chain on the final netlist (PASS);
+* four-state check on the final netlist in ``func`` and ``mbist`` (PASS; ``mbist_fail`` ended at 1 in the ``mbist`` run, as on r11 and r25s, the known item of the README);
+* views read back (PASS), the peak-load window and each unit's busy share in it (the fit sequencer 68.20%, each lane 41.09%, the solver 19.00%, the matched filter 4.48%; PASS), the power report (``r29_closure/r29_power_report.txt``: static drop 0.331% VDD and 0.364% VSS, 0.413% and 0.454% at 1.25 times, the twelve supply pads' currents 10.9 to 19.0 mA; PASS), supply links (PASS), fill (PASS), the fill-coupling bound (50 nets, 36.9 fF in all, at most 39.81% of one net's capacitance, ``_037022_``), split nets (``spef_split_nets: PASS, 108441 nets read``);
+* every own check's bad input failed as it must, and no own check failed: the command's only error was sign-off's verdict.
+
+Beside them, on r29's final database: the pad table (``doc/pads.rst``, 67 pads, PASS) and the interface timing at the pins in ``func`` and ``shift`` (``doc/integration.rst``), both run from the working checkout on r29's results; and the timing with the kit's newer standard-cell view (``make timing-kit-view``'s script on sign-off's own parasitics; ``r29_closure/kit_view/``): with revision 0.1.4 setup reads -0.090 ns at the slow corner in ``func`` and ``mbist`` (6 endpoints, -0.374 ns in all) where the platform's 0.1.3 reads +0.125 ns, and hold stays met (+0.020 ns at the fast corner, +0.180 ns at the slow); the script matched its 0.1.3 figures to sign-off's report item by item.
+
+The worst setup path at sign-off (``u_fit_solver.right0[1]`` to ``right_shift[4]``, +0.125 ns) runs through 14 ``rebuffer`` cells in a row that the ECO's setup repair left; the placement stage takes such chains out after its repair (``flow/unbuffer.tcl``), the ECO stage does not.
 
 Pictures and excerpts
 =====================

@@ -370,11 +370,11 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      -
    * - r29
      - ``bc9ac3b``; the flow of ``0e26efb`` (the capture unit's raw read registers in the raw banks' fences, far SRAM clock pins as tree leaves), eight threads, one ``make signoff`` in a fresh clone with an empty build folder
-     - the ECO (three rounds) and the last stage; its views, sign-off and own checks still running at the commit that added this row
-     - -0.930 after placement repair (``out_clk`` only); -0.054 after the tree (``u_capture`` in ``dig_root_test``); -0.049 at global route (estimates); -0.784 routed (``u_framer``, two weak drivers on long wires; then ``u_spi`` into ``u_regs``); after ECO rounds 1, 2 and 3 -0.430, -0.124, -0.109 on the ECO's own extractions, which were 1/0.88 too high (run record r29); met in the flow's report on the ECO result (fresh session)
+     - sign-off (SIGNOFF FAIL: 25 passed; ``electrical``, ``routing``, ``drc`` failed) and every own check passed, 6 h 03 min in all
+     - -0.930 after placement repair (``out_clk`` only); -0.054 after the tree (``u_capture`` in ``dig_root_test``); -0.049 at global route (estimates); -0.784 routed (``u_framer``, two weak drivers on long wires; then ``u_spi`` into ``u_regs``); after ECO rounds 1, 2 and 3 -0.430, -0.124, -0.109 on the ECO's own extractions, which were 1/0.88 too high (run record r29); met in the flow's report on the ECO result (fresh session); sign-off +0.125 (``func``, ``mbist``)
      - -0.059 at global route; -1.665 routed
-     - routed -0.053 slow, -0.159 fast; met after the ECO
+     - routed -0.053 slow, -0.159 fast; sign-off +0.043 (fast), +0.218 (slow)
      - none at global route (6.68 m of wire)
-     - 197 antenna nets routed; 6 slew misses at the ECO's end, on its inflated extraction
+     - 197 antenna nets routed; sign-off: antenna passed, slew over on one net (2.628 for 2.507 ns), 18,310 Min_Area markers (the ECO's database without patches), DRC six M2.b; LVS clean
      -
      - as r26

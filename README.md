@@ -18,34 +18,35 @@ At freeze, 52% starting utilization (2.041 mm2 of cells and macros at the floorp
 What failed there is the ECO stage's work or has its fix committed since: hold at SRAM address and data inputs (-0.152 ns slow, 34 endpoints at the fast corner), 149 antenna nets, one net with partial parasitics (`net27363`, routed), two clock buffers of a BIST stage tree at fanout 16 (fixed in the tree stage, `58a104c`, not yet in a layout), a crossing entry that named four registers that start no crossing (fixed in `3af749a`), the scan-out driver of chain 7 removed by placement repair (open: keeping it by dont_touch after stitching stopped placement's repair, RSZ-3006, in a CI rehearsal), and the `record` check, whose recorded figures are r19's.
 The path there: r22 (the RTL of `edee8d9`) read -1.069 ns at global route; without synth's own ABC pass, which had rebuilt the adders' carry networks as chains, r23 met timing after the tree; r23 and r24 then lost up to 2.3 ns on solver multiplier cells placed north of the upper SRAM strip, in rows that the north-east blockage left open; closing them (r25) gave -0.294 ns at global route and a routed chip that met setup on the flow's scaled extraction and at sign-off.
 r25's global route was 0.094 ns outside the gate, and its detailed route ran past it by hand. Its ECO stage then ran both rounds; sign-off's timing, electrical and antenna checks alone on the result (r25q) read hold met at every corner and no antenna net, setup -0.028 ns on one SRAM read into a BIST stage register, capacitance over on two of the ECO's own buffers (344 and 331 fF for 300), and the same fanout and parasitics items as r25s; the whole sign-off of that database had not ended at this commit.
-r25t then took r25's ECO result through one more ECO round by hand (setup +0.021 ns, hold and slew, capacitance and fanout met on its own extraction) and the whole sign-off: **SIGNOFF FAIL**, 27 checks passed, setup +0.036 ns and hold +0.045 ns, parasitics, electrical, fanout and antenna passed, but `routing` (15,636 Metal2, 2,103 Metal3 and 692 Metal4 Min_Area markers, 9 Metal2 spacing), `drc` (M2.a once, M2.b four times) and `record` (not run with `--record`) failed. The Min_Area markers came from the step that ordered every net's wire for the extraction (`flow/order_wires.py`, `32f0817`): odb's orderWires leaves out every patch that the router drew, as the flow's small `gcd` example shows (727 Min Area and 533 Short markers of the router's own check after it, none before); that step is taken out at this commit ([runs/r26_closure.rst](runs/r26_closure.rst)).
+r25t then took r25's ECO result through one more ECO round by hand (setup +0.021 ns, hold and slew, capacitance and fanout met on its own extraction) and the whole sign-off: **SIGNOFF FAIL**, 27 checks passed, setup +0.036 ns and hold +0.045 ns, parasitics, electrical, fanout and antenna passed, but `routing` (15,636 Metal2, 2,103 Metal3 and 692 Metal4 Min_Area markers, 9 Metal2 spacing), `drc` (M2.a once, M2.b four times) and `record` (not run with `--record`) failed. The Min_Area markers came from the step that ordered every net's wire for the extraction (`flow/order_wires.py`, `32f0817`): odb's orderWires leaves out every patch that the router drew, as the flow's small `gcd` example shows (727 Min Area and 533 Short markers of the router's own check after it, none before); that step was taken out then ([runs/r26_closure.rst](runs/r26_closure.rst)); r29, without it, read the same markers, which the ECO's own extraction makes (below), so r25t's may have had both causes.
 r26, the route stage of the flow of `778ba0a` from synthesis on a newly laid build machine, met setup routed and left hold at -0.081 ns and 182 antenna pins for the ECO.
 r27 repeated that route stage figure for figure on the next machine (eight threads, 1 h 12 min to the routed chip), then tried the ECO that routes only the nets it touched (review case 4) twice and failed both times (the router stopped on reading back wires at SRAM and pad pins, `DRT-1010`; with those wires cleared too its first pass read 766,733 violations, as e20 and r15 had), so the ECO draws every wire again; its ECO runs stopped with their session after two and three rounds, whose repair left its last miss each time at the read of `raw_bank1` into its BIST stage, whose registers the placer had put 520 to 560 um from the macro ([runs/r27_closure.rst](runs/r27_closure.rst)).
 r28 fences the raw banks' BIST stages beside their pins (`flow/bist_fences.tcl`; fencing all eight banks, r28a, congested global route over both SRAM strips and was stopped) and was run as one `make signoff` from a fresh checkout of `baded81`; beside it r28n ran r27's flow to its end ([runs/r28_closure.rst](runs/r28_closure.rst)).
 On r28's routed chip setup read -0.008 ns on one endpoint (r28n: met) and global route -0.014 ns (r28n: -0.154 ns), but its ECO stopped in its second round with `GRT-0703` inside the global router's incremental update during the setup repair; r28b runs that ECO again with the error caught (`fd62af8`). Each ECO round so far has lost 0.4 to 0.6 ns between what its repair reached and what its own routes read (r28: +0.182 to -0.402 ns; r28n: -0.033 to -0.526 ns), since every wire is drawn again (review case 4). r28n, r27's flow without fences, ended its ECO after three rounds at -0.186 ns on its own extraction, its split-net repair found and rerouted `net27363` and then none, and sign-off's timing checks alone on its final database read setup -0.180 ns on five `raw_bank1` reads (the worst into its BIST stage), hold +0.053 ns, parasitics, antenna and clocks passed, and one SRAM clock pin over its slew limit (`frame_bank0` `B_BIST_CLK`, 0.670 ns for 0.595 ns at the slow corner); the rest of sign-off did not run on it. No whole sign-off has run since r25t.
-r29 (`0e26efb`) also fences each raw bank's read register of the capture unit beside its pins and gives far SRAM clock pins tree leaves of their own, and is the first closure run that went from an empty build folder in a fresh clone through every stage as one `make signoff`, with nothing by hand ([runs/r29_closure.rst](runs/r29_closure.rst)). No SRAM read limits it any more: global route read -0.049 ns, the routed chip -0.784 ns on two weak drivers of a framer path that the ECO's first capacitance repair buffered, and the ECO's three rounds read -0.430, -0.124 and -0.109 ns on their own extractions, each time the worst at `u_regs.read_data[9]`, the end of a crossing from the SPI unit whose start drives all its loads through three hold delay cells (2.0 ns at the slow corner) that only its scan link needs, and that link only about 0.03 ns of them in the `shift` mode's own timing; the flow's hold view of the test clocks, which repairs every mode at once with both corners loaded, is the cause to fix next. Those ECO figures are pessimistic: every extraction after the first in a session came out 1/0.88 times too high at both corners (tried on r29's final database: every one of its 108,441 nets), so the ECO repaired its later rounds and judged every round on wires 27% over nominal at the slow corner, where sign-off takes 12%; the flow's own report in a session of its own read setup and hold met on the ECO's final database (`5_4_timing`). `flow/extract.tcl` now resets the scale after each extraction (the commit after `0e26efb`; no layout run has used it). At this commit r29's last stage, views, whole sign-off and own checks were still running; the sign-off figures below are older runs'.
+**The latest whole sign-off is r29**, one `make signoff` in a fresh clone of `0e26efb` with an empty build folder and nothing run by hand, RTL `bc9ac3b` ([runs/r29_closure.rst](runs/r29_closure.rst)): **SIGNOFF FAIL**, 25 checks passed and three failed. Setup is met in every mode at the slow corner (+0.125 ns) and hold at every corner (+0.043 ns), with parasitics, antenna, clocks, IR drop (0.331% VDD, 0.364% VSS), power (123.8 mW), LVS, equivalence, gate-level bench and BIST passing, and every own check passes (clock insertion 3.080 ns and skew 0.534 ns over every `core_clk` sink, electromigration 36.34% at worst, eight scan chains of 1,227 or 1,228 flops shifting clean). What failed: `electrical`, one net of `raw_bank0`'s BIST compare whose `sg13g2_nor4_2` drives its flag register 540 um away unbuffered (2.628 ns of slew for 2.507 ns); `routing`, 18,310 Min_Area markers because the ECO wrote its database after an extraction in the same session, which drops every patch of the router (shown on r29's route-stage database: 192,581 patches, none after such an extraction), and the pending `tool:` top-layer item; and `drc`, six Metal2 space-or-notch markers (M2.b). The first two have a fix committed since: the ECO now extracts in a process of its own (`flow/extract.tcl`), and each extraction resets its scale, since every extraction after the first in a session came out 1/0.88 times too high at both corners, so that r29's ECO judged its rounds on wires 27% over nominal at the slow corner (its own last figure -0.109 ns where sign-off then read +0.125 ns); no layout run has used either fix. The unbuffered BIST compare net and the M2.b markers have no fix yet.
+r29 also fenced each raw bank's read register of the capture unit with the bank's BIST stage and gave far SRAM clock pins tree leaves of their own (`0e26efb`): no SRAM read limited it after the tree, and `frame_bank0`'s `B_BIST_CLK` met its slew limit. The hold repair under the flow's SDC still pads a register's whole fanout where only its scan link needs the delay (`u_spi.request_address[5]`, three delay cells, 2.0 ns at the slow corner, before a crossing into `u_regs`), the ECO's worst endpoint in each round; the flow's hold view of the test clocks is the cause to fix.
 Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze).
-Open: timing closure (r29's sign-off not yet read; the crossing's hold padding; how much of each ECO round's apparent loss was the extraction's scale), the closing clean-clone `make signoff` with a whole sign-off that passes, the power and test analyses and hand-off notes at the closing run, and release 1.0; each figure below names its run.
+Open: timing closure to SIGNOFF PASS (r29: one slew net, the ECO's missing patches and six M2.b markers; the crossing's hold padding; how much of each ECO round's apparent loss was the extraction's scale), the closing clean-clone `make signoff` with a whole sign-off that passes, the power and test analyses and hand-off notes at the closing run, and release 1.0; each figure below names its run.
 The runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| shot of six components, ten sweeps, two lanes | at most 10,000 core cycles | 8,182 | sign-off r25s (RTL `bc9ac3b`); r19 the same |
-| dropped shots at 10 kHz | 0 | 0 | as above |
-| setup, slow corner | no negative slack in any mode | -0.180 ns in `func` and `mbist` on r28n's ECO result (5 endpoints, `raw_bank1` reads; sign-off's timing checks alone); +0.031 ns in `func` and `mbist` before r25's ECO (worst a lane's `jm_7` to `staged_h01`); -0.028 ns on one endpoint after it (`raw_bank1` read into its BIST stage); +0.036 ns after a further ECO round by hand (r25t, whose sign-off failed on routing); r19 after its ECO -1.622 ns (300 endpoints) | r28n (`--only` timing checks); sign-off r25s; r25q (`--only` timing, electrical, antenna); sign-off r25t; r19 |
-| max slew and capacitance, slow corner | within Liberty's limits | r28n: slew over on one pin in every mode and corner (`frame_bank0.u_macro/B_BIST_CLK`, 0.670 ns for 0.595 ns), capacitance met; met at every corner before the ECO; after it slew met, capacitance over on 2 pins (the ECO's `fanout38212` and `fanout38231`, 344 and 331 fF for 300); met after r25t's round (`electrical` and `fanout` passed); r19: 172 and 31 | r28n (`--only` timing checks); sign-off r25s; r25q; sign-off r25t |
-| hold, all corners | no negative slack | +0.053 ns on r28n's ECO result (sign-off's timing checks alone); met after r25's ECO; +0.045 ns after r25t's round; before it -0.152 ns slow, -0.089 ns fast at SRAM inputs; removal and recovery met | r28n; r25q; sign-off r25t; sign-off r25s |
-| core clock insertion from the pad / skew | at most 3.5 ns / 0.6 ns | 3.065 ns / 0.584 ns over every `core_clk` sink on sign-off's slow-corner wires (PASS); r19 3.192 / 0.719 ns (FAIL) | own check on r25s; r19 |
-| clock-pin slew, typical corner | at most 150 ps | 110.7 ps | sign-off r25s |
-| static IR drop per core rail | 1.6% at peak-load power (2% at 1.25 times) | 0.328% on VDD, 0.358% on VSS over the peak-load window; 0.411% and 0.447% at 1.25 times, with every supply pad linked to its ring (r19, linked only east and west: 1.186% and 1.155%) | sign-off `ir` and `make power-report` on r25s ([runs/r23_closure/r25s_power_report.txt](runs/r23_closure/r25s_power_report.txt)); r19 |
-| electromigration | under 70% of the DC limit at 1.25 times the peak-load power | 31.01% at worst (a Metal1 rail segment of VSS) | own check on r25s, peak window |
-| scan chains | eight, lengths within 10% | eight of 1,159 or 1,160 flops on r19, every chain shifting clean; r25s could not be checked: placement repair removed the scan-out driver of chain 7 (open) | r19; own check on r25s |
-| memory BIST on all eight macros | passes on the final netlist | passes (sign-off `gatesim`), the BIST stage's RTL included | sign-off r25s |
-| DRC and LVS of the GDS | clean | clean (the kit's extra DRC rules left out; the I/O cells' own Pad.fR markers aside), with the fill, on the route-stage database; after r25t's ECO round DRC failed (M2.a once, M2.b four times) and `routing` failed on min-area markers of the wire ordering | sign-off r25s; sign-off r25t; r19, r21 |
-| antenna | no net over the ratio | none after r25's ECO (149 before it) and after r25t's round | r25q; sign-off r25t; sign-off r25s |
-| power | | 123.7 mW over the workload's peak-load window (r19: 122.8 mW) | sign-off `power` on r25s |
+| shot of six components, ten sweeps, two lanes | at most 10,000 core cycles | 8,182 | sign-off r29 (RTL `bc9ac3b`); r25s and r19 the same |
+| dropped shots at 10 kHz | 0 | 0 | sign-off r29 |
+| setup, slow corner | no negative slack in any mode | +0.125 ns in `func` and `mbist` (`u_fit_solver.right0[1]` to `right_shift[4]`), `shift` +23.2 ns; before r29: -0.180 ns on r28n's ECO result (`raw_bank1` reads), +0.031 ns on r25s, +0.036 ns on r25t, -1.622 ns on r19 | sign-off r29; r28n (`--only` timing checks); sign-off r25s, r25t, r19 |
+| max slew and capacitance, slow corner | within Liberty's limits | slew over on 2 pins of one net in every mode at the slow corner (`_338735_` driving `raw_bank0.u_bist.bist_flags[6]`, 2.628 ns for 2.507 ns), met at the typical and fast corners; capacitance and fanout met at every corner; r28n: `frame_bank0` `B_BIST_CLK` 0.670 ns for 0.595 ns (met on r29); r19: 172 and 31 pins | sign-off r29; r28n; r19 |
+| hold, all corners | no negative slack | +0.043 ns at the fast corner (`model_bank0` `A_MEN`), +0.218 ns at the slow corner; removal and recovery met | sign-off r29 |
+| core clock insertion from the pad / skew | at most 3.5 ns / 0.6 ns | 3.080 ns / 0.534 ns over every `core_clk` sink on sign-off's slow-corner wires (PASS); r25s 3.065 / 0.584 ns; r19 3.192 / 0.719 ns (FAIL) | own check on r29; r25s; r19 |
+| clock-pin slew, typical corner | at most 150 ps | 89.5 ps | sign-off r29 |
+| static IR drop per core rail | 1.6% at peak-load power (2% at 1.25 times) | 0.331% on VDD, 0.364% on VSS over the peak-load window; 0.413% and 0.454% at 1.25 times (r19, linked only east and west: 1.186% and 1.155%) | sign-off `ir` and `make power-report` on r29 ([runs/r29_closure/r29_power_report.txt](runs/r29_closure/r29_power_report.txt)); r19 |
+| electromigration | under 70% of the DC limit at 1.25 times the peak-load power | 36.34% at worst (a Metal1 rail segment of VDD) | own check on r29, peak window |
+| scan chains | eight, lengths within 10% | eight of 1,227 or 1,228 flops (9,823 scan flops), every chain shifting clean on the final netlist | own checks on r29; r28n the same |
+| memory BIST on all eight macros | passes on the final netlist | passes (sign-off `gatesim`), the BIST stage's RTL included | sign-off r29 |
+| DRC and LVS of the GDS | clean | LVS clean; DRC six M2.b markers (Metal2 space or notch), and sign-off's `routing` 18,310 Min_Area markers of the ECO's database without the router's patches (fixed in the flow since, not yet in a layout); the kit's extra DRC rules left out and the I/O cells' own Pad.fR markers aside; clean on r25s's route-stage database | sign-off r29; sign-off r25s |
+| antenna | no net over the ratio | none | sign-off r29 |
+| power | | 123.8 mW over the workload's peak-load window (r25s 123.7 mW, r19 122.8 mW) | sign-off `power` on r29 |
 | die area | at most 7,296,000 um2 | 7,295,401 um2 (2,701 um square) | floorplan of every run since r08 |
-| cells | about 32,000 | 86,765 logic cells and 9,823 registers at synthesis (1.627 mm2 of standard cells placed, 60.65% utilization); 83,175 at freeze | sign-off r25s; r01, r08, r19 |
+| cells | about 32,000 | 86,765 cells at synthesis, buffers and ties aside (sign-off's `size`; its `synth_cells` figure, 179,954, counts more), 1.626 mm2 of standard cells placed, 60.62% utilization; 83,175 at freeze | sign-off r29 and own check; r01, r08, r19 |
 
 ## Building and testing
 
@@ -87,13 +88,16 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-Sign-off r25t (r25's ECO result through one more ECO round of `32f0817`, by hand) is the last run that sign-off judged, and failed on `routing`, `drc` and `record` ([runs/r26_closure.rst](runs/r26_closure.rst)); sign-off r25s (RTL `bc9ac3b`, the flow of `16e546a`, r25's database before its ECO) is the last that passed `routing`; [runs/r23_closure.rst](runs/r23_closure.rst) has its record and `signoff/pending` keeps only the `tool:` row (the setup and slew rows went, since nothing failed under them).
-The flow has changed since (`58a104c`: the tree stage's fanout split; `3af749a`: the crossing entry; `043e48f`: the split-net repair at the ECO's end; `baded81`: the raw banks' BIST fences; `fd62af8`: the ECO going on after `GRT-0703`), so `make signoff` at this commit builds a layout that no sign-off run has judged; it stops at the global-route gate unless that stage comes within `GRT_GATE_NS` (0.2 ns) of met, and r25 missed the gate by 0.094 ns (-0.294 ns) while its routed chip met setup by 0.031 ns at sign-off: the global-route estimates read pessimistic on this netlist (on r21's they read 0.2 ns optimistic).
+Sign-off r29 (one `make signoff` of `0e26efb` in a fresh clone) is the last run that sign-off judged, and failed on `electrical`, `routing` and `drc` ([runs/r29_closure.rst](runs/r29_closure.rst)); sign-off r25s (RTL `bc9ac3b`, the flow of `16e546a`, r25's database before its ECO) is the last that passed `routing` and `drc` ([runs/r23_closure.rst](runs/r23_closure.rst)); `signoff/pending` keeps only the `tool:` row.
+The flow has changed since r29 (`29feca1`: each extraction resets its scale; the commit after it: the ECO extracts in a process of its own), so `make signoff` at this commit builds a layout that no sign-off run has judged: from synthesis to the routed chip it is r29's (same stage keys), the ECO and everything after it are new. r29 came through the global-route gate (`GRT_GATE_NS`, 0.2 ns) at -0.049 ns.
 
 - r25's ECO (both rounds) took away every hold miss and antenna net of r25s, but on its own routes left setup at -0.028 ns on one SRAM read (`raw_bank1` `B_DOUT[4]` into its BIST stage) and two of its fanout buffers over the capacitance limit (r25q); the repair is still partly undone when the ECO draws the wires again (review case 4): in r28 and r28n each round's own routes read 0.4 to 0.6 ns below what its repair had reached. Routing only the touched nets failed in three attempts (r15, e20, r27: the router stopped with `DRT-1010` on reading back untouched wires at SRAM and pad pins, and with those cleared too its first pass read 766,733 violations), so the ECO draws every wire again. One more round on that result (r25t) met setup, hold, slew, capacitance and fanout at the whole sign-off, whose `routing` then failed on the wire ordering (above).
 - One routed net of r25s (`net27363`, a `sg13g2_buf_1` driving seven gates) has partial parasitics at sign-off; the router reported no violation. Ordering every wire (`flow/order_wires.py`) joined it (r25o) but dropped every patch of the router (r25t's `routing` failure), so the ordering is out and the item is open again; OpenSTA's `report_parasitic_annotation` does not see such a net (a resistor taken out of one net's SPEF on `gcd` still read no partial driver), and the own check `make check-split-nets` (resistor groups in the SPEF) now finds it on r26's route-stage extraction: a Via2 lands mid-way on a Metal3 segment of another path. The ECO stage of `043e48f` routes each net that the check lists again at its end; on r28n it found `net27363` again on the ECO's last extraction, routed it again, and then found no split net (108,345 nets read); no sign-off has judged that database's parasitics yet.
 - Whether r25t's nine Metal2 spacing markers and the kit deck's M2.a and M2.b markers also came from the ordering was not shown; the next sign-off of an ECO result without it will tell.
-- r29 is the first `make signoff` since the ECO stage changed (`32f0817`) to get through its ECO and last stage: one command in a fresh clone with an empty build folder, nothing run by hand. Its record so far is [runs/r29_closure.rst](runs/r29_closure.rst); its sign-off and own checks had not ended at this commit, so review case 8 and the `record` check stay open until they have.
+- r29 is the first `make signoff` since the ECO stage changed (`32f0817`) to reach its end: one command in a fresh clone with an empty build folder, nothing run by hand, from synthesis through the whole sign-off (`--record`, whose figures are now r29's in `runs/signoff.csv`) and the own checks with their bad inputs (6 h 03 min from start to end on eight threads). That meets the review's case 8 for the run itself, but its sign-off failed, so the closing run is still to come. Its `lock` check did not apply in the clone's folder, which has no locked limits beside it; `signoff run --only lock` in the working checkout passed at the commit after r29's.
+- r29's one `electrical` miss: `raw_bank0`'s BIST compare gate `_338735_` (`sg13g2_nor4_2`) stands 540 um south of the flag register that it drives inside the fence, with no buffer between (2.628 ns of slew for 2.507 ns at the slow corner). The ECO's last round counted five slew misses before its repair and six after its routes, on its inflated extraction, and ended with this net unbuffered; why its repair left it was not traced. The compare gates stay outside the fences (generic names); fencing them with their flags, or a final slew repair on the ECO's own extraction, are the candidate fixes, not yet made.
+- r29's six M2.b markers (Metal2 space or notch, sign-off `drc`) include (642.88, 496.63) um, where `routing` put a Metal2 spacing marker on net `_031946_`; whether the missing patches make these notches will show on the next layout with the ECO's extraction apart.
+- The worst setup path at r29's sign-off (+0.125 ns) runs through 14 `rebuffer` cells in a row from the ECO's setup repair; placement takes such chains out after its repair (`flow/unbuffer.tcl`), the ECO does not.
 - `GRT-0703` ('no segment was found in the routing that connects to the pin position') stopped r28's ECO inside the setup repair of its second round, in the global router's incremental update of a net; the stage now keeps the repair's changes and goes on (`fd62af8`), and in r28b the round did go on (107 cells, 242 nets routed again); neither r28b nor r28c (the same command again, stopped in round 1 to give its cores to r29) reached its routes, and r29's rounds met no `GRT-0703`, so whether the caught error leaves a sound round is still not known.
 - On this machine r29 took 11 minutes from the clone to the placed chip, 8 minutes for the tree, 29 min 35 s for the global route stage and 37 min 37 s for detailed routing (87 minutes to the routed chip) (eight threads; r28c's ECO ran beside it for part of that), and each ECO round about 50 minutes with its antenna passes.
 - Only the raw banks' BIST stages and their capture read registers are fenced beside their pins (60.5 um at most, floorplan check and layout on r29); the placer leaves the strip banks' stages up to 283.5 um from their pins (`filt_bank0`) and 20 cells of `filt_bank1`'s stage beside its macro, behind the pin edge. Fencing all eight (r28a) left global route with 624 congested edges over both SRAM strips after five rounds, 8.43 m of wire against 6.58 m and an overflow of 4, though the nets across each strip barely changed in number; the cause inside the router was not found. The strip banks' reads have not limited timing in any run since the BIST stage went in.
@@ -105,7 +109,7 @@ The flow has changed since (`58a104c`: the tree stage's fanout split; `3af749a`:
 - A lane whose two slowest multiplies each take two cycles (a trial branch, not merged) met every check of the bench, but counted from the SRAM read its lane latency is 14 cycles, over the requirements' 12; the current lane is at 12 from the read (10 from its input registers), so no lane stage can be added.
 - Sign-off's top-layer item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so in signoff 1.6d; `scripts/check_signal_layers.py` stands in and passes (r19).
 - The `mbist` SDC leaves out the setup of the bus into its input registers and of the output and gate pads, which the held dig pipeline reset keeps still; the reset's hold is proved (`formal/mbist_hold.sby`), but that those registers take their reset from it is read from the RTL, not proved.
-- The kit's own standard-cell view (revision 0.1.4) is slower than the flow platform's copy (0.1.3), which the flow and sign-off read. On r19's final database with sign-off's parasitics, setup reads -1.751 ns (587 endpoints) against -1.622 ns (300) in `func`, and hold at the fast corner fails at six endpoints by up to 0.016 ns, where the platform's view passes with +0.016 ns (`make timing-kit-view`, doc/verification.rst, Standard-cell views).
+- The kit's own standard-cell view (revision 0.1.4) is slower than the flow platform's copy (0.1.3), which the flow and sign-off read: on r29's final database with sign-off's parasitics setup reads -0.090 ns (6 endpoints) against +0.125 ns in `func` and `mbist`, and hold stays met (+0.020 ns at the fast corner) ([runs/r29_closure/kit_view/kit_view.txt](runs/r29_closure/kit_view/kit_view.txt)). Earlier, on r19's final database with sign-off's parasitics, setup reads -1.751 ns (587 endpoints) against -1.622 ns (300) in `func`, and hold at the fast corner fails at six endpoints by up to 0.016 ns, where the platform's view passes with +0.016 ns (`make timing-kit-view`, the verification notes, section Standard-cell views).
 - Fill now stays out of the pad ring, the seal ring and the SRAMs and keeps 0.42 um (Metal2, Metal3) or 1.0 um (Metal4, Metal5) from signal wires; sign-off DRC passed with it on r19's layout (r19 fill), but Metal2 and GatPoly lie within 1.5 points of their minimum densities, the metal fill adds 1 um strips and the GatPoly bar is 1.7 um high beyond the kit's own pattern, and the extraction does not see the fill: `make fill-coupling` bounds it at 12% of r19's failing paths' 50 longest nets' capacitance (29.6% on the worst of them), and on r25s, which has no failing path, at 19.8% of the 50 longest nets of the paths within 0.5 ns of failing (49.6% on one).
 - The supply links of every core supply pad to its ring (`flow/pdn.tcl`, `make check-supply-links`) pass on r25s, whose static drop at the peak-load window fell to 0.328% (VDD) and 0.358% (VSS) from r19's 1.186% and 1.155%, when r19 fed the core only through the east and west links.
 - At 10 kHz the core finishes each shot about 2,600 core cycles before the next window is complete, so the matched filter of the next shot never runs during a fit, and the peak-load window's average includes that idle time (doc/verification.rst, Peak-load window).
