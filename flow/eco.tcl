@@ -14,6 +14,17 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # Min_Area markers; flow/extract.tcl)
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_buffers.tcl]
+source [file join [file dirname [info script]] eco_drv.tcl]
+
+# spi_mosi against the SPI root's test clock: with both corners loaded, this timer gives the test
+# clocks behind the root muxes the slow corner's trunk latency at the fast corner as well (the flow
+# SDC's digitizer bus exception has the same cause), and on r29's routed chip with the right
+# extraction hold at u_spi.command_address[0]/D read -0.160 ns here; r30's first round repaired hold
+# on it and still read -0.160 ns, so every round counted a miss. Sign-off times that pin one corner
+# at a time: in shift, where scan_en selects SCD, the D pins take no data, and in func and mbist
+# spi_mosi is timed against spi_sclk (r29: no hold or removal miss from spi_mosi in any mode). So the
+# ECO neither repairs nor counts that hold check, and sign-off's timing decides it
+set_false_path -hold -from [get_ports spi_mosi] -to [get_clocks spi_root_test]
 set ::eco_spef $::env(RESULTS_DIR)/5_4_eco_before
 extract_corners_apart $::eco_spef
 
@@ -68,7 +79,11 @@ proc eco_round {round} {
   # nets, and setup to a margin of 0.2 ns
   set ::env(CAP_MARGIN) 70
   set ::env(SETUP_SLACK_MARGIN) 0.2
+  # and slew to 80% of its limit: r29's sign-off read 2.628 ns for 2.507 ns where the ECO saw less
+  set ::env(SLEW_MARGIN) 20
   repair_design_helper
+  # then a buffer beside each driver whose extracted wires still miss (flow/eco_drv.tcl)
+  eco_buffer_drv_misses $round
   # the scan-out drivers are kept through the setup repair only: placement's repair_design stopped
   # on a kept driver (RSZ-3006)
   source [file join [file dirname [info script]] scan_keep.tcl]
