@@ -161,11 +161,14 @@ check-fill-bad:
 	grep -q "^FAIL Metal3 fill closer than 0.42 um to a signal wire" $(FILL_CASE)/bad.log
 	grep -q "^FAIL Activ fill over a standard cell" $(FILL_CASE)/bad.log
 
-# the capacitance that fill can add to the nets of the failing setup paths (func, slow corner), which
-# the extraction does not see; a measurement, not a check
+# the capacitance that fill can add to the nets of the setup paths within 0.5 ns of failing (func, slow
+# corner), which the extraction does not see; a measurement, not a check. The paths are chosen on the
+# slow corner's wires as sign-off scales them (the views' SPEF): on the final stage's nominal
+# extraction r30's worst func path lay over 0.5 ns from failing, where sign-off read +0.275 ns, and
+# the measurement found no path to take
 fill-coupling:
 	mkdir -p $(OWN)
-	ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(FLOW_RESULTS)/6_final.spef SDC=constraints/wfp_func.sdc \
+	ODB=$(FLOW_RESULTS)/6_final.odb SPEF=$(VIEWS)/wfp_chip_slow.spef SDC=constraints/wfp_func.sdc \
 	  LIBS="$(SLOW_LIBS)" OUT=$(OWN)/critical_nets.tsv openroad -threads 2 -exit scripts/critical_nets.tcl
 	klayout -b -r scripts/fill_coupling.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd routes=$(FLOW_RESULTS)/6_final.def \
 	  -rd tech_lef=$(TECH_LEF) -rd nets=$(OWN)/critical_nets.tsv -rd spef=$(FLOW_RESULTS)/6_final.spef \

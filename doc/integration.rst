@@ -40,7 +40,7 @@ The memories' array supply ``VDDARRAY!`` is tied to VDD inside the core.
 Supply currents
 ---------------
 
-The figures below come from sign-off's power and IR checks over the workload's peak-load window (twenty shots at 10 kHz with six-component fits, typical corner) on the final layout of r29, and from ``make power-report`` on that output (``runs/r29_closure/r29_power_report.txt``).
+The figures below come from sign-off's power and IR checks over the workload's peak-load window (twenty shots at 10 kHz with six-component fits, typical corner) on the final layout of r30, and from ``make power-report`` on that output (``runs/r30_closure/r30_power_report.txt``).
 The chip draws 123.8 mW in the window, of which 107.1 mW (89.2 mA at 1.2 V) comes from VDD through the cells and macros and 16.7 mW is the pads' own power.
 The static drop at 1.25 times that power is 4.96 mV on VDD and 5.45 mV on VSS (0.413% and 0.454%), within 2% of the supply; at the window's power it is 0.331% and 0.364%, within the 1.6% of the specification.
 
@@ -64,8 +64,8 @@ The static drop at 1.25 times that power is 4.96 mV on VDD and 5.45 mV on VSS (0
      - 20.5, 13.6, 17.3 mA
 
 The kit states no current rating for the core supply pads, so these currents are not judged against one.
-Every core supply pad is linked to its ring on the north and south edges (``make check-supply-links``, passed on r29), and each pad carries between 10.9 and 19.0 mA; on r19, whose links on those edges stopped short of the rings, the middle pads carried almost none and the drop at 1.25 times reached 1.48%.
-The worst electromigration figure at 1.25 times the window's power is 36.34% of the DC limit on a Metal1 rail segment of VDD, against 70% (own check on r29); the report gives each layer's worst segment and each cut layer's worst via.
+Every core supply pad is linked to its ring on the north and south edges (``make check-supply-links``, passed on r30), and each pad carries between 10.9 and 19.0 mA; on r19, whose links on those edges stopped short of the rings, the middle pads carried almost none and the drop at 1.25 times reached 1.48%.
+The worst electromigration figure at 1.25 times the window's power is 36.14% of the DC limit on a Metal1 rail segment of VDD, against 70% (own check on r30); the report gives each layer's worst segment and each cut layer's worst via.
 
 Clocks and modes
 ================
@@ -116,7 +116,7 @@ The figures include the SDC's 5% derates and its clock uncertainty, so they are 
 
 .. begin func timing, written by scripts/interface_timing.py
 
-Run r29: the final database with each corner's SPEF from the views and ``wfp_func.sdc``, one corner a session (``make interface-timing``).
+Run r30: the final database with each corner's SPEF from the views and ``wfp_func.sdc``, one corner a session (``make interface-timing``).
 Times are in ns at the pins, against the edge of the named clock at its own pin, with the SDC's derates, clock uncertainty and 10 pF loads.
 
 .. list-table::
@@ -131,81 +131,81 @@ Times are in ns at the pins, against the edge of the named clock at its own pin,
    * - ``dig_data[15:0]`` to ``dig_clk``
      - setup before the edge
      - at most 5.5
-     - 4.568
-     - 3.041
+     - 4.592
+     - 3.042
      - 2.195
    * -
      - hold after the edge
      - at most 0
-     - -1.895
-     - -1.086
-     - -0.665
+     - -1.882
+     - -1.080
+     - -0.662
    * - ``out_data[15:0]`` and ``out_valid`` to ``out_clk``
      - earliest change after the edge
      - at least 0
-     - 1.107
-     - 0.466
-     - 0.155
+     - 1.108
+     - 0.465
+     - 0.154
    * -
      - latest change after the edge
      - at most 6
-     - 3.981
+     - 3.982
      - 2.580
-     - 1.816
+     - 1.815
    * -
      - stable in each 10 ns period
      -
      - 7.126
-     - 7.886
+     - 7.885
      - 8.339
    * - ``dig_gate`` to ``out_clk``
      - earliest change after the edge
      - at least 0
-     - 1.586
-     - 0.790
-     - 0.388
+     - 1.565
+     - 0.775
+     - 0.376
    * -
      - latest change after the edge
      - at most 5
-     - 3.312
-     - 2.207
-     - 1.616
+     - 3.290
+     - 2.190
+     - 1.605
    * -
      - stable in each 10 ns period
      -
-     - 8.274
-     - 8.583
-     - 8.772
+     - 8.275
+     - 8.585
+     - 8.771
    * - ``spi_mosi`` and ``spi_cs_n`` to ``spi_sclk``
      - setup before the edge
      - at most 22
-     - 8.348
-     - 5.530
-     - 4.028
+     - 7.699
+     - 5.117
+     - 3.721
    * -
      - hold after the edge
      - at most 0
-     - -4.711
-     - -2.865
-     - -1.780
+     - -4.209
+     - -2.461
+     - -1.510
    * - ``spi_miso`` to ``spi_sclk``
      - earliest change after the edge
      - at least 0
-     - 7.006
-     - 4.131
-     - 2.723
+     - 6.998
+     - 4.127
+     - 2.722
    * -
      - latest change after the edge
      - at most 20
-     - 9.190
-     - 6.091
-     - 4.517
+     - 9.181
+     - 6.084
+     - 4.513
    * -
      - stable in each 40 ns period
      -
-     - 37.816
-     - 38.040
-     - 38.206
+     - 37.817
+     - 38.043
+     - 38.209
 
 .. end func timing
 
@@ -293,13 +293,13 @@ The data on ``dig_data[i]`` is taken at each rising edge of ``core_clk``, and ``
 ``out_data[15:8]``, ``out_valid`` and ``dig_gate`` show their own registers, which lie on chains, so they change while shifting.
 The chains are stitched by location: chain 0 takes the southmost band of flops and chain 7 the northmost, each running west to east in 40 um columns.
 ``python3 scripts/check_scan.py NETLIST --json FILE`` lists the flops of each chain from its input to its output, with the chain's length and whether it inverts.
-On the final netlist of r29 chain 0 holds 1,227 flops and chains 1 to 7 hold 1,228 (9,823 scan flops), and no chain inverts, so a flush of one chain length takes 1,228 edges, 49.1 us at 40 ns.
-The shift simulation of r29's final netlist passed three chain lengths of pseudo-random data through every chain (``make scan-shift``).
+On the final netlist of r30 chain 0 holds 1,227 flops and chains 1 to 7 hold 1,228 (9,823 scan flops), and no chain inverts, so a flush of one chain length takes 1,228 edges, 49.1 us at 40 ns.
+The shift simulation of r30's final netlist passed three chain lengths of pseudo-random data through every chain (``make scan-shift``).
 Timing at the tester's pins in the ``shift`` mode:
 
 .. begin shift timing, written by scripts/interface_timing.py
 
-Run r29: the final database with each corner's SPEF from the views and ``wfp_shift.sdc``, one corner a session (``make interface-timing``).
+Run r30: the final database with each corner's SPEF from the views and ``wfp_shift.sdc``, one corner a session (``make interface-timing``).
 Times are in ns at the pins, against the edge of the named clock at its own pin, with the SDC's derates, clock uncertainty and 10 pF loads.
 
 .. list-table::
@@ -314,33 +314,33 @@ Times are in ns at the pins, against the edge of the named clock at its own pin,
    * - chain inputs ``dig_data[7:0]`` to ``core_clk``
      - setup before the edge
      - at most 30
-     - 4.343
-     - 2.801
-     - 1.975
+     - 4.338
+     - 2.799
+     - 1.973
    * -
      - hold after the edge
      - at most 0
-     - -1.079
-     - -0.538
+     - -1.074
+     - -0.536
      - -0.256
    * - chain outputs ``out_data[7:0]`` to ``core_clk``
      - earliest change after the edge
      - at least 0
-     - 8.082
-     - 4.864
-     - 3.265
+     - 8.075
+     - 4.856
+     - 3.258
    * -
      - latest change after the edge
      - at most 30
      - 10.168
-     - 6.450
-     - 4.557
+     - 6.451
+     - 4.548
    * -
      - stable in each 40 ns period
      -
-     - 37.914
-     - 38.414
-     - 38.708
+     - 37.907
+     - 38.405
+     - 38.710
 
 .. end shift timing
 

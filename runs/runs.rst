@@ -378,3 +378,13 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - 197 antenna nets routed; sign-off: antenna passed, slew over on one net (2.628 for 2.507 ns), 18,310 Min_Area markers (the ECO's database without patches), DRC six M2.b; LVS clean
      -
      - as r26
+   * - r30
+     - ``bc9ac3b``; the flow of ``dc69a24`` (the ECO extracting apart with its scale reset, a buffer beside each driver still over its limits, ``spi_mosi``'s test-clock hold left to sign-off), eight threads, one ``make signoff`` in r29's clone and build folder, whose stages to the routed chip have r29's keys
+     - sign-off (SIGNOFF OPEN: 27 passed, ``routing`` open on the pending ``tool:`` item alone) and every own check but the fill-coupling measurement, 3 h 09 min
+     - r29's to the routed chip; after ECO rounds 1 and 2 met on the ECO's own extractions; sign-off +0.202 (``mbist``), +0.275 (``func``)
+     -
+     - after ECO round 1 -0.140, round 2 met; sign-off +0.030 (fast), +0.132 (slow)
+     - r29's
+     - sign-off: antenna, electrical, routing rules, DRC and LVS clean
+     -
+     - as r26
