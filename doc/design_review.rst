@@ -161,7 +161,7 @@ Every fix below is in the specification; the last column names the test or run t
      - moderate
      - Fill out of the I/O cells, fillers, corners, bond pads, seal ring and SRAMs; 0.42 um from signal wires on Metal2-3, 1.0 um on Metal1 and Metal4-5, 3.0 um on the top metals; the kit's fill layers, grids and shapes, with a GatPoly bar of 1.7 um and metal strips between the kit's squares where the kit's own pattern left GatPoly and Metal2-3 under their density minimum; a bound of the coupling it adds to the failing nets.
      - ``make check-fill`` and ``check-fill-bad``; sign-off DRC with density on r19 filled so (run record r19 fill); ``make fill-coupling``
-     - fixed: DRC with density clean on r19's layout; the bound is at most 12.0% over the 50 longest failing nets (up to 29.6% on one); no timing run has read the fill
+     - fixed: DRC with density clean on r19's layout; the bound is at most 12.0% over the 50 longest failing nets (up to 29.6% on one); no timing run has read the fill. On r30 (DRC with density clean at sign-off) the paths within 0.5 ns of failing are chosen on the slow corner's wires as sign-off scales them, and the bound over their 50 longest nets is 293.1 fF, at most 26.53% of one net (run record r30)
    * - F8
      - Steps by hand: r19 ran three steps by hand and renamed stage keys by hand.
      - moderate

@@ -477,7 +477,8 @@ The script fails on a missing input (database, SPEF, sign-off's copy of the data
 It also fails on an SDC that the timer refuses or that draws a warning while it is read, a net with loads but no wires in the SPEF, an unparsed line of a session or of a path report, a session that ends without its figures, and a retimed path that is not the same path.
 ``make timing-kit-view-bad`` gives it a sign-off folder without parasitics (``tests/cases/kit_view_bad``), a session on a missing SPEF, a session output whose path report has a line cut short (``session_cut.txt``), and a ``func`` SDC whose common file is not beside it, and each must fail with its own line.
 
-On r29's final database (``runs/r29_closure/kit_view``) the 0.1.4 view reads setup -0.090 ns at the slow corner in ``func`` and ``mbist`` (6 endpoints, -0.374 ns in all) against +0.125 ns with 0.1.3, ``shift`` +19.786 ns, and hold +0.180 ns at the slow and +0.020 ns at the fast corner against +0.218 and +0.043 ns; the 0.1.3 figures matched sign-off's report item by item.
+On r30's final database (``runs/r30_closure/kit_view``) the 0.1.4 view reads setup -0.039 ns at the slow corner in ``func`` and ``mbist`` (2 endpoints in ``gen_lane[0]``, -0.045 ns in all) against +0.275 and +0.202 ns with 0.1.3, ``shift`` +19.786 ns, and hold +0.081 ns at the slow and +0.006 ns at the fast corner against +0.132 and +0.030 ns; the 0.1.3 figures matched sign-off's report item by item.
+On r29's final database (``runs/r29_closure/kit_view``) the 0.1.4 view read setup -0.090 ns at the slow corner in ``func`` and ``mbist`` (6 endpoints, -0.374 ns in all) against +0.125 ns with 0.1.3, ``shift`` +19.786 ns, and hold +0.180 ns at the slow and +0.020 ns at the fast corner against +0.218 and +0.043 ns; the 0.1.3 figures matched sign-off's report item by item.
 The table below is r19's.
 
 .. list-table:: Run r19, sign-off's parasitics; WNS and TNS in ns, failing endpoints (``runs/r19_eco/kit_view``)

@@ -100,7 +100,9 @@ The own checks ran after it in the same command, on the same final database and 
 * the fill-coupling measurement **failed**: ``CRITICAL NETS FAIL: no setup path within 0.5 ns of failing``. It chose its paths on the final stage's nominal extraction, where r30's worst ``func`` path lies more than 0.5 ns from failing; sign-off, on the slow corner's wires scaled by 1.12, reads +0.275 ns. The measurement now chooses them on the views' slow-corner SPEF, as sign-off scales it (the commit that records r30); run so on r30's final layout from the working checkout, not inside r30's command, it took 54 paths and bounds the fill's coupling on their 50 longest nets at 293.1 fF in all, at most 26.53% of one net's capacitance (``net35532``, 18.14 of 68.4 fF);
 * every own check's bad input failed as it must. The command's exit status was 2, for sign-off's verdict (OPEN) and the fill-coupling failure.
 
-Beside them, on r30's final database and from the same clone: the pad table (``doc/pads.rst``, 67 pads, PASS), the interface timing at the pins in ``func`` and ``shift`` (``doc/integration.rst``), and the timing with the kit's newer standard-cell view (``runs/r30_closure/kit_view/``, where it finished).
+With the measurement's paths chosen so, ``make -k own-checks own-checks-bad`` ran again at ``fd13b24`` in the same clone on r30's final layout and sign-off outputs (17 min 52 s): every own check passed with the figures above, the fill-coupling bound was the one above, and every bad input failed as it must (exit status 0). That rerun is not part of r30's ``make signoff``.
+
+Beside them, on r30's final database and from the same clone: the pad table (``doc/pads.rst``, 67 pads, PASS), the interface timing at the pins in ``func`` and ``shift`` (``doc/integration.rst``), and the timing with the kit's newer standard-cell view (``make timing-kit-view`` on sign-off's own parasitics; ``r30_closure/kit_view/``, whose header names the run by its variant, ``base``): with revision 0.1.4 setup reads -0.039 ns at the slow corner in ``func`` and ``mbist`` (2 endpoints, -0.045 ns in all: ``gen_lane[0].u_fit_lane.ds_2[15]`` and ``acc_h12[37]``) where the platform's 0.1.3 reads +0.275 and +0.202 ns, ``shift`` +19.786 ns, and hold stays met (+0.006 ns at the fast corner, +0.081 ns at the slow); the script matched its 0.1.3 figures to sign-off's report item by item.
 
 Pictures and excerpts
 =====================

@@ -9,7 +9,7 @@ It is a standalone chip on IHP SG13G2: 67 pads, eight SRAM macros and about 87,0
 ## Status
 
 **Sign-off r30 is SIGNOFF OPEN with no item open but the pending `tool:` row**: 27 checks passed, among them setup, hold, slew, capacitance and fanout in every mode and corner, DRC with density, LVS, antenna, parasitics, clocks, IR drop, power, equivalence, the gate-level bench and BIST; `routing` is open only on its `top_layer` item, which counts the 49 signal ports' TopMetal2 pins on their bond pads as nets above Metal5, a fault of the tool for a pad-ring chip (`signoff/pending`; `scripts/check_signal_layers.py` stands in and passes on r30) ([runs/r30_closure.rst](runs/r30_closure.rst)).
-Every own check passed on r30 but the fill-coupling measurement, which in r30's command found no setup path within 0.5 ns of failing on the final stage's nominal extraction; it now chooses its paths on the slow corner's wires as sign-off scales them, and run so on r30's layout it bounds the fill's coupling at 26.53% of one net's capacitance (run record r30).
+Every own check passed in r30's command but the fill-coupling measurement, which found no setup path within 0.5 ns of failing on the final stage's nominal extraction; it now chooses its paths on the slow corner's wires as sign-off scales them, and the own checks with their bad inputs, run again at `fd13b24` on r30's layout outside its `make signoff`, all passed, the measurement bounding the fill's coupling at 26.53% of one net's capacitance (run record r30).
 The figures below are r30's, at commit `dc69a24` of the flow, unless a row says otherwise; this README was last brought up to date at the commit that records r30.
 
 How r30 was built: one `make signoff SIGNOFF_ARGS="-j 8 --record"` on eight threads in a clone brought to `dc69a24`, with nothing run by hand, 3 h 09 min; its build folder was r29's, whose stage keys from synthesis to the routed chip equal `dc69a24`'s, so those stages were r29's (one `make signoff` of `0e26efb` from an empty build folder, [runs/r29_closure.rst](runs/r29_closure.rst)) and r30 ran the ECO stage, the last stage, the views, the whole sign-off and the own checks.
@@ -88,13 +88,13 @@ Sign-off r30 is the last run that sign-off judged (SIGNOFF OPEN, only the pendin
 
 - Release 1.0: no clean clone has run `make signoff` from an empty build folder at the flow of `dc69a24` or later; r30 reused r29's stages to the routed chip under equal stage keys. That run (about 4 h 40 min on eight threads: r29's stages took 87 minutes to the routed chip, r30's ECO 1 h 56 min and the rest 1 h 13 min), its record, the release notes and the tag are still to come.
 - Sign-off's `top_layer` item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so with signoff 1.6d on r30; `scripts/check_signal_layers.py` (`make check-signal-layers`) stands in and passes on r30.
-- The fill-coupling measurement failed inside r30's command (it found no setup path within 0.5 ns of failing on the nominal extraction); it now reads the slow corner's wires as sign-off scales them, and run so on r30's layout, from the working checkout and not inside a `make signoff`, it bounds the fill's coupling on the 50 longest nets of the 54 paths within 0.5 ns of failing at 293.1 fF, at most 26.53% of one net's capacitance (`net35532`). The extraction itself does not see the fill, and Metal2 and GatPoly fill lie within 1.5 points of their minimum densities (r19 fill).
+- The fill-coupling measurement failed inside r30's command (it found no setup path within 0.5 ns of failing on the nominal extraction); it now reads the slow corner's wires as sign-off scales them, and run so on r30's layout, from the working checkout and not inside a `make signoff`, it bounds the fill's coupling on the 50 longest nets of the 54 paths within 0.5 ns of failing at 293.1 fF, at most 26.53% of one net's capacitance (`net35532`); no `make signoff` has yet run it so. The extraction itself does not see the fill, and Metal2 and GatPoly fill lie within 1.5 points of their minimum densities (r19 fill).
 - The hold repair under the flow's SDC pads a register's whole fanout where only its scan link needs the delay: `u_spi.request_address[5]` drives `u_regs` through three `sg13g2_dlygate4sd3_1` (2.0 ns slow) for a link to `u_capture.shot_skip_count[0]/SCD` that needs about 0.03 ns of them (run record r29). That crossing is r30's worst `func` path at sign-off (+0.275 ns). The cause, the two-corner session's test-clock latency behind the root muxes, is still in the flow's SDC before the ECO; the ECO now leaves one such check (`spi_mosi`) to sign-off.
 - The ECO stage does not print the endpoints behind its 'after round' figures, nor keep a round's database: r30's round 1 read hold -0.140 ns and 10 slew, capacitance or fanout misses that were not located (round 2 met them all). Its split of clock buffers over 8 loads counts antenna diodes as loads (r29's round 2 split `wire34014` for '13 loads'), not looked at further; and it takes no `rebuffer` chains out after its setup repair (r29's worst path ran through 14), not checked on r30.
 - `GRT-0703` stopped r28's ECO inside its setup repair; the stage now keeps the repair's changes and goes on (`fd62af8`); no run since has met the error, so whether the caught error leaves a sound round is not known.
 - Only the raw banks' BIST stages and their capture read registers are fenced beside their pins (60.5 um at most, r29); the strip banks' stages stand up to 283.5 um from their pins (`filt_bank0`). Fencing all eight (r28a) congested global route over both SRAM strips; the strip banks' reads have not limited timing since the BIST stage went in.
 - The estimates at global route match the extraction at the median within 5% (review case F1) but not path by path (p10 to p90 0.96 to 1.14 on r21); r29 passed the global-route gate at -0.049 ns.
-- The kit's own standard-cell view (revision 0.1.4) is slower than the flow platform's copy (0.1.3), which the flow and sign-off read: on r29's final database with sign-off's parasitics setup read -0.090 ns (6 endpoints) against +0.125 ns, hold stayed met (+0.020 ns at the fast corner) ([runs/r29_closure/kit_view/kit_view.txt](runs/r29_closure/kit_view/kit_view.txt)); r30's figures are in its record where that run finished.
+- The kit's own standard-cell view (revision 0.1.4) is slower than the flow platform's copy (0.1.3), which the flow and sign-off read: on r30's final database with sign-off's parasitics setup reads -0.039 ns at the slow corner (2 endpoints in `gen_lane[0]`, -0.045 ns in all) against +0.202 ns (`mbist`) and +0.275 ns (`func`), and hold stays met (+0.006 ns at the fast corner) ([runs/r30_closure/kit_view/kit_view.txt](runs/r30_closure/kit_view/kit_view.txt)); r29 read -0.090 ns (6 endpoints) there. The chip is signed off on the platform's view, as the flow and sign-off read it.
 - The `mbist` SDC leaves out the setup of the bus into its input registers and of the output and gate pads, which the held dig pipeline reset keeps still; the reset's hold is proved (`formal/mbist_hold.sby`), but that those registers take their reset from it is read from the RTL, not proved.
 - At 10 kHz the core finishes each shot about 2,600 core cycles before the next window is complete, so the matched filter of the next shot never runs during a fit, and the peak-load window's average includes that idle time (doc/verification.rst, Peak-load window).
 - The BIST register stage adds up to 436 BIST inputs driven from short wires, which need hold repair at the macros; one of its mutants (a BIST address bit inverted at a macro pin) survives, since the BIST writes every address before reading it through the same pins. The other survivors (the gate timer's late flag at the exact cycle of a delay's arrival, the primed flag's reset value) cannot be seen at any pin (doc/verification.rst).
