@@ -310,6 +310,18 @@ Own checks
 
 ``make signoff`` runs all of them but the flight lines and the figures of ``make timing-kit-view`` after the sign-off command; the figures of each run are in its record under ``runs/``.
 
+Four-state check on the final netlist
+-------------------------------------
+
+The check asks only whether an output is ever unknown, and on the final netlists it passes in ``func`` and ``mbist``; but its ``mbist`` run has ended with ``mbist_fail`` at 1 since r11 (0 on r16 and r19), while sign-off's gate-level BIST passes the same netlists and the RTL run in the same bench ends at 0.
+A probe outside the repository, on r30's final netlist in the check's own bench with a monitor on each macro's compare (Icarus 13, the kit's models; its copies of the models are not committed), showed the cause:
+
+* The kit's flip-flop models switch ``Q`` with no delay, and without delays the order of events at one clock edge follows the number of cells on each path. At five macros (raw 0, filt 1, model 0, model 1, frame 1) a BIST enable from the register stage beside the macro reaches the macro's pin through fewer cells than the macro's clock does from the ``core_clk`` pad (``model_bank0``: ``B_BIST_MEN`` behind one ``sg13g2_dlygate4sd3_1``, its address and data behind two), so the SRAM model samples the enable of the next cycle with the address and data of this one.
+* It then reads words that were never written (the compare flags of four macros unknown from 4,441 ns, element 1 at address 0) and loses writes (``model_bank0`` port A at 4,429 ns took enable 0 for a write of all ones); from 12,974 ns (element 2) reads return zeros where ones were written, and the fail flags of those five macros are set. The three other macros race nowhere, and the RTL run races nowhere.
+* The same run with only the kit's flip-flop models changed to give ``Q`` a delay of 50 ps had no such race, no mismatching compare and ``mbist_fail`` at 0.
+
+So ``mbist_fail`` in the four-state run is a fault of the zero-delay simulation, not of the netlist's logic; the check does not give ``Q`` a delay, so its ``mbist_fail`` value is no result, and no committed check reads the BIST's result on the final netlist other than sign-off's gate-level BIST.
+
 Layout checks
 -------------
 
