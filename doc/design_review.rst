@@ -167,7 +167,7 @@ Every fix below is in the specification; the last column names the test or run t
      - moderate
      - The closure's last run is ``make signoff`` on a clean clone with no step by hand.
      - the closing run's record
-     - fixed, from two runs: r29 was one ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --record"`` in a fresh clone of ``0e26efb`` with an empty build folder, nothing by hand, and ran through every stage, the whole sign-off and the own checks with no step by hand (run record r29); its sign-off failed (``electrical`` on one net, ``routing`` on the ECO's missing patches, ``drc`` on six M2.b markers), so the closing run was still to come. r30 was one ``make signoff SIGNOFF_ARGS="-j 8 --record"`` in r29's clone brought to ``dc69a24``, with r29's build folder: its stages to the routed chip have r29's keys and were not run again, and it ran the ECO, the last stage, the views, the whole sign-off and the own checks with nothing by hand, to SIGNOFF OPEN with only the pending ``tool:`` item open (run record r30); fixed for the closing run itself, while no run has built this layout from an empty build folder at ``dc69a24``. Before it: r28a, r28, r28n and r28b were each one ``make signoff`` command in a fresh checkout, with nothing run by hand between stages, but none has reached sign-off (r28a was stopped at global route, r28 stopped on ``GRT-0703`` in its ECO, r28n was stopped in its views once its final database existed, to run sign-off's timing checks alone on it, and r28b had not ended at the commit that last changed this table); r21 to r25 ran steps by hand (run records r21 and r23)
+     - fixed, from three runs: r29 was one ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 8 --record"`` in a fresh clone of ``0e26efb`` with an empty build folder, nothing by hand, and ran through every stage, the whole sign-off and the own checks with no step by hand (run record r29); its sign-off failed (``electrical`` on one net, ``routing`` on the ECO's missing patches, ``drc`` on six M2.b markers), so the closing run was still to come. r30 was one ``make signoff SIGNOFF_ARGS="-j 8 --record"`` in r29's clone brought to ``dc69a24``, with r29's build folder: its stages to the routed chip have r29's keys and were not run again, and it ran the ECO, the last stage, the views, the whole sign-off and the own checks with nothing by hand, to SIGNOFF OPEN with only the pending ``tool:`` item open (run record r30); and r31, the release run, was one ``make signoff SIGNOFF_ARGS="-j 8 --record"`` in a clean clone of ``effc42a`` (flow ``dc69a24``) with an empty build folder, nothing by hand, to the same verdict with r30's figures, its databases from synthesis to the routed chip byte for byte r29's and its ECO database r30's (run record r31). Before it: r28a, r28, r28n and r28b were each one ``make signoff`` command in a fresh checkout, with nothing run by hand between stages, but none has reached sign-off (r28a was stopped at global route, r28 stopped on ``GRT-0703`` in its ECO, r28n was stopped in its views once its final database existed, to run sign-off's timing checks alone on it, and r28b had not ended at the commit that last changed this table); r21 to r25 ran steps by hand (run records r21 and r23)
    * - F9
      - The floorplan's north-east is closed to logic while nets detour round both strips.
      - moderate

@@ -40,7 +40,7 @@ The memories' array supply ``VDDARRAY!`` is tied to VDD inside the core.
 Supply currents
 ---------------
 
-The figures below come from sign-off's power and IR checks over the workload's peak-load window (twenty shots at 10 kHz with six-component fits, typical corner) on the final layout of r30, and from ``make power-report`` on that output (``runs/r30_closure/r30_power_report.txt``).
+The figures below come from sign-off's power and IR checks over the workload's peak-load window (twenty shots at 10 kHz with six-component fits, typical corner) on the final layout of r31, and from ``make power-report`` on that output (``runs/r31_release/r31_power_report.txt``).
 The chip draws 123.8 mW in the window, of which 107.1 mW (89.2 mA at 1.2 V) comes from VDD through the cells and macros and 16.7 mW is the pads' own power.
 The static drop at 1.25 times that power is 4.96 mV on VDD and 5.45 mV on VSS (0.413% and 0.454%), within 2% of the supply; at the window's power it is 0.331% and 0.364%, within the 1.6% of the specification.
 
@@ -64,8 +64,8 @@ The static drop at 1.25 times that power is 4.96 mV on VDD and 5.45 mV on VSS (0
      - 20.5, 13.6, 17.3 mA
 
 The kit states no current rating for the core supply pads, so these currents are not judged against one.
-Every core supply pad is linked to its ring on the north and south edges (``make check-supply-links``, passed on r30), and each pad carries between 10.9 and 19.0 mA; on r19, whose links on those edges stopped short of the rings, the middle pads carried almost none and the drop at 1.25 times reached 1.48%.
-The worst electromigration figure at 1.25 times the window's power is 36.14% of the DC limit on a Metal1 rail segment of VDD, against 70% (own check on r30); the report gives each layer's worst segment and each cut layer's worst via.
+Every core supply pad is linked to its ring on the north and south edges (``make check-supply-links``, passed on r31), and each pad carries between 10.9 and 19.0 mA; on r19, whose links on those edges stopped short of the rings, the middle pads carried almost none and the drop at 1.25 times reached 1.48%.
+The worst electromigration figure at 1.25 times the window's power is 36.14% of the DC limit on a Metal1 rail segment of VDD, against 70% (own check on r31); the report gives each layer's worst segment and each cut layer's worst via.
 
 Clocks and modes
 ================
@@ -116,7 +116,7 @@ The figures include the SDC's 5% derates and its clock uncertainty, so they are 
 
 .. begin func timing, written by scripts/interface_timing.py
 
-Run r30: the final database with each corner's SPEF from the views and ``wfp_func.sdc``, one corner a session (``make interface-timing``).
+Run r31: the final database with each corner's SPEF from the views and ``wfp_func.sdc``, one corner a session (``make interface-timing``).
 Times are in ns at the pins, against the edge of the named clock at its own pin, with the SDC's derates, clock uncertainty and 10 pF loads.
 
 .. list-table::
@@ -293,13 +293,13 @@ The data on ``dig_data[i]`` is taken at each rising edge of ``core_clk``, and ``
 ``out_data[15:8]``, ``out_valid`` and ``dig_gate`` show their own registers, which lie on chains, so they change while shifting.
 The chains are stitched by location: chain 0 takes the southmost band of flops and chain 7 the northmost, each running west to east in 40 um columns.
 ``python3 scripts/check_scan.py NETLIST --json FILE`` lists the flops of each chain from its input to its output, with the chain's length and whether it inverts.
-On the final netlist of r30 chain 0 holds 1,227 flops and chains 1 to 7 hold 1,228 (9,823 scan flops), and no chain inverts, so a flush of one chain length takes 1,228 edges, 49.1 us at 40 ns.
-The shift simulation of r30's final netlist passed three chain lengths of pseudo-random data through every chain (``make scan-shift``).
+On the final netlist of r31 chain 0 holds 1,227 flops and chains 1 to 7 hold 1,228 (9,823 scan flops), and no chain inverts, so a flush of one chain length takes 1,228 edges, 49.1 us at 40 ns.
+The shift simulation of r31's final netlist passed three chain lengths of pseudo-random data through every chain (``make scan-shift``).
 Timing at the tester's pins in the ``shift`` mode:
 
 .. begin shift timing, written by scripts/interface_timing.py
 
-Run r30: the final database with each corner's SPEF from the views and ``wfp_shift.sdc``, one corner a session (``make interface-timing``).
+Run r31: the final database with each corner's SPEF from the views and ``wfp_shift.sdc``, one corner a session (``make interface-timing``).
 Times are in ns at the pins, against the edge of the named clock at its own pin, with the SDC's derates, clock uncertainty and 10 pF loads.
 
 .. list-table::
@@ -371,4 +371,4 @@ Power and open items
 ====================
 
 The power at the workload, the static IR drop and the electromigration figures are in the table of targets of the project overview (Utreran-WFP, section Status), each with its run.
-The chip is not signed off: the section Open of the project overview lists the known weaknesses and the items still open, and the sign-off configuration lists each miss with its figure.
+Release 1.0 (release notes) is SIGNOFF OPEN in its release run r31, with the sign-off configuration's one pending row, a fault of the tool, open; only SIGNOFF PASS is signed off, so the chip is not signed off by the command's verdict. The section Open of the project overview lists the known weaknesses and the items still open.

@@ -314,7 +314,7 @@ Four-state check on the final netlist
 -------------------------------------
 
 The check asks only whether an output is ever unknown, and on the final netlists it passes in ``func`` and ``mbist``; but its ``mbist`` run has ended with ``mbist_fail`` at 1 since r11 (0 on r16 and r19), while sign-off's gate-level BIST passes the same netlists and the RTL run in the same bench ends at 0.
-A probe outside the repository, on r30's final netlist in the check's own bench with a monitor on each macro's compare (Icarus 13, the kit's models; its copies of the models are not committed), showed the cause:
+A probe outside the repository, on r30's final netlist (r31's is the same file) in the check's own bench with a monitor on each macro's compare (Icarus 13, the kit's models; its copies of the models are not committed), showed the cause:
 
 * The kit's flip-flop models switch ``Q`` with no delay, and without delays the order of events at one clock edge follows the number of cells on each path. At five macros (raw 0, filt 1, model 0, model 1, frame 1) a BIST enable from the register stage beside the macro reaches the macro's pin through fewer cells than the macro's clock does from the ``core_clk`` pad (``model_bank0``: ``B_BIST_MEN`` behind one ``sg13g2_dlygate4sd3_1``, its address and data behind two), so the SRAM model samples the enable of the next cycle with the address and data of this one.
 * It then reads words that were never written (the compare flags of four macros unknown from 4,441 ns, element 1 at address 0) and loses writes (``model_bank0`` port A at 4,429 ns took enable 0 for a write of all ones); from 12,974 ns (element 2) reads return zeros where ones were written, and the fail flags of those five macros are set. The three other macros race nowhere, and the RTL run races nowhere.
@@ -489,7 +489,7 @@ The script fails on a missing input (database, SPEF, sign-off's copy of the data
 It also fails on an SDC that the timer refuses or that draws a warning while it is read, a net with loads but no wires in the SPEF, an unparsed line of a session or of a path report, a session that ends without its figures, and a retimed path that is not the same path.
 ``make timing-kit-view-bad`` gives it a sign-off folder without parasitics (``tests/cases/kit_view_bad``), a session on a missing SPEF, a session output whose path report has a line cut short (``session_cut.txt``), and a ``func`` SDC whose common file is not beside it, and each must fail with its own line.
 
-On r30's final database (``runs/r30_closure/kit_view``) the 0.1.4 view reads setup -0.039 ns at the slow corner in ``func`` and ``mbist`` (2 endpoints in ``gen_lane[0]``, -0.045 ns in all) against +0.275 and +0.202 ns with 0.1.3, ``shift`` +19.786 ns, and hold +0.081 ns at the slow and +0.006 ns at the fast corner against +0.132 and +0.030 ns; the 0.1.3 figures matched sign-off's report item by item.
+On r31's final database (``runs/r31_release/kit_view``, line for line r30's) the 0.1.4 view reads setup -0.039 ns at the slow corner in ``func`` and ``mbist`` (2 endpoints in ``gen_lane[0]``, -0.045 ns in all) against +0.275 and +0.202 ns with 0.1.3, ``shift`` +19.786 ns, and hold +0.081 ns at the slow and +0.006 ns at the fast corner against +0.132 and +0.030 ns; the 0.1.3 figures matched sign-off's report item by item.
 On r29's final database (``runs/r29_closure/kit_view``) the 0.1.4 view read setup -0.090 ns at the slow corner in ``func`` and ``mbist`` (6 endpoints, -0.374 ns in all) against +0.125 ns with 0.1.3, ``shift`` +19.786 ns, and hold +0.180 ns at the slow and +0.020 ns at the fast corner against +0.218 and +0.043 ns; the 0.1.3 figures matched sign-off's report item by item.
 The table below is r19's.
 

@@ -98,7 +98,7 @@ The own checks ran after it in the same command, on the same final database and 
 * four-state check on the final netlist in ``func`` and ``mbist`` (PASS; ``mbist_fail`` ended at 1 in the ``mbist`` run, the known item of the README);
 * views read back (PASS), the peak-load window and each unit's busy share (the fit sequencer 68.18%; PASS), the power report (``r30_closure/r30_power_report.txt``: static drop 0.413% VDD and 0.454% VSS at 1.25 times, the twelve supply pads 10.9 to 19.0 mA; PASS), supply links (PASS), fill (PASS), split nets (PASS);
 * the fill-coupling measurement **failed**: ``CRITICAL NETS FAIL: no setup path within 0.5 ns of failing``. It chose its paths on the final stage's nominal extraction, where r30's worst ``func`` path lies more than 0.5 ns from failing; sign-off, on the slow corner's wires scaled by 1.12, reads +0.275 ns. The measurement now chooses them on the views' slow-corner SPEF, as sign-off scales it (the commit that records r30); run so on r30's final layout from the working checkout, not inside r30's command, it took 54 paths and bounds the fill's coupling on their 50 longest nets at 293.1 fF in all, at most 26.53% of one net's capacitance (``net35532``, 18.14 of 68.4 fF);
-* every own check's bad input failed as it must. The command's exit status was 2, for sign-off's verdict (OPEN) and the fill-coupling failure.
+* every own check's bad input failed as it must. The command's exit status was 2, from the fill-coupling failure: sign-off's OPEN verdict with only its pending row open returns 0, as r31's command showed.
 
 With the measurement's paths chosen so, ``make -k own-checks own-checks-bad`` ran again at ``fd13b24`` in the same clone on r30's final layout and sign-off outputs (17 min 52 s): every own check passed with the figures above, the fill-coupling bound was the one above, and every bad input failed as it must (exit status 0). That rerun is not part of r30's ``make signoff``.
 

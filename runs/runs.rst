@@ -388,3 +388,13 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - sign-off: antenna, electrical, routing rules, DRC and LVS clean
      -
      - as r26
+   * - r31
+     - ``bc9ac3b``; the flow of ``dc69a24`` at ``effc42a``, the release commit; eight threads, one ``make signoff`` in a clean clone with an empty build folder, nothing by hand (the release run of release 1.0)
+     - sign-off (SIGNOFF OPEN: 27 passed, ``routing`` open on the pending ``tool:`` item alone) and every own check with its bad input, 5 h 25 min
+     - databases to the routed chip byte for byte r29's, the ECO's r30's; sign-off +0.202 (``mbist``), +0.275 (``func``)
+     -
+     - as r30; sign-off +0.030 (fast), +0.132 (slow)
+     - as r29
+     - sign-off: antenna, electrical, routing rules, DRC and LVS clean
+     -
+     - as r26
