@@ -4,45 +4,47 @@ Utreran-WFP is the waveform processor of a spaceborne full-waveform laser altime
 It takes 1,024-sample windows from an external digitizer, filters each return against that shot's own transmit pulse, fits up to six Gaussian components, tracks the ground to place the next range gate, and sends a record of every shot over a 16-bit port.
 It is a standalone chip on IHP SG13G2: 67 pads, eight SRAM macros and about 87,000 logic cells on a die of 2,701 um by 2,701 um (7.30 mm2), with a 120 MHz core clock, laid out flat as `wfp_chip`.
 
-![routed wfp_chip, r30](runs/r30_closure/r30_eco_routed.png)
+![routed wfp_chip, r31](runs/r31_release/r31_eco_routed.png)
 
 ## Status
 
-**Sign-off r30 is SIGNOFF OPEN with no item open but the pending `tool:` row**: 27 checks passed, among them setup, hold, slew, capacitance and fanout in every mode and corner, DRC with density, LVS, antenna, parasitics, clocks, IR drop, power, equivalence, the gate-level bench and BIST; `routing` is open only on its `top_layer` item, which counts the 49 signal ports' TopMetal2 pins on their bond pads as nets above Metal5, a fault of the tool for a pad-ring chip (`signoff/pending`; `scripts/check_signal_layers.py` stands in and passes on r30) ([runs/r30_closure.rst](runs/r30_closure.rst)).
-Every own check passed in r30's command but the fill-coupling measurement, which found no setup path within 0.5 ns of failing on the final stage's nominal extraction; it now chooses its paths on the slow corner's wires as sign-off scales them, and the own checks with their bad inputs, run again at `fd13b24` on r30's layout outside its `make signoff`, all passed, the measurement bounding the fill's coupling at 26.53% of one net's capacitance (run record r30).
-The figures below are r30's, at commit `dc69a24` of the flow, unless a row says otherwise; this README was last brought up to date at the commit that records r30.
+**Release 1.0 is commit `effc42a`, tagged `v1.0`** ([release notes](doc/release_notes.rst)).
+Its release run, r31, was one `make signoff SIGNOFF_ARGS="-j 8 --record"` on eight threads in a clean clone of `effc42a` with an empty build folder, with nothing run by hand, 5 h 25 min from synthesis to the last own check ([run record r31](runs/r31_release.rst)).
 
-How r30 was built: one `make signoff SIGNOFF_ARGS="-j 8 --record"` on eight threads in a clone brought to `dc69a24`, with nothing run by hand, 3 h 09 min; its build folder was r29's, whose stage keys from synthesis to the routed chip equal `dc69a24`'s, so those stages were r29's (one `make signoff` of `0e26efb` from an empty build folder, [runs/r29_closure.rst](runs/r29_closure.rst)) and r30 ran the ECO stage, the last stage, the views, the whole sign-off and the own checks.
-**No run has built this layout from an empty build folder at `dc69a24`**; that run is the one that release 1.0 still needs.
+**Sign-off r31 is SIGNOFF OPEN with no item open but the pending `tool:` row**: 27 checks passed, among them setup, hold, slew, capacitance and fanout in every mode and corner, DRC with density, LVS, antenna, parasitics, clocks, IR drop, power, equivalence, the gate-level bench and BIST; `routing` is open only on its `top_layer` item, which counts the 49 signal ports' TopMetal2 pins on their bond pads as nets above Metal5, a fault of the tool for a pad-ring chip, tried again with signoff 1.6d on r31 (`signoff/pending`; `scripts/check_signal_layers.py` stands in and passes on r31).
+Only SIGNOFF PASS is signed off, so the chip is not signed off by the command's verdict.
+Every own check passed in r31's command, the fill-coupling measurement among them (it bounds the fill's coupling on the critical nets at 26.53% of one net's capacitance), and every bad input failed as it must.
+The figures below are r31's, at `effc42a`, unless a row says otherwise; the commits after `effc42a` change only records, documents and the pending row's reason.
+r31's databases from synthesis to the routed chip are byte for byte those that r29 built from an empty build folder at `0e26efb` under the same stage keys, and its ECO, sign-off and own-check figures equal r30's, which ran the ECO and the rest on r29's routed chip (run records r29, r30, r31).
 
 **RTL freeze** was declared at the RTL of commit `a20ea96` (first full sign-off run, r11).
 Three changes after freeze, each for a miss of a layout run, are in the RTL now, none of them moving a cycle but the second: the fit control's decodes come from flops, one kept copy per consumer (`fe3af78`, for r19's worst path); each SRAM wrapper has a register stage for the BIST request, write data and returned word beside its macro, with `mbist_done` one cycle later (`03fb022`, for r19's slew misses on the BIST bus); and the solver's accumulate destination, multiplier issue and two loads are decoded a cycle early and registered (merged at `bc9ac3b`, for r22's solver misses).
-That RTL passes its testbench (twelve runs, `shot_cycles` 8,182, `dropped_shots` 0), 99.24% of lines and 98.32% of branches, the mutant check (three survivors listed in doc/verification.rst) and the four-state check.
+That RTL passes its testbench (twelve runs, `shot_cycles` 8,182, `dropped_shots` 0), 99.24% of lines and 98.32% of branches, the mutant check (three survivors, listed in the verification notes, section Mutants) and the four-state check.
 At freeze, 52% starting utilization (2.041 mm2 of cells and macros at the floorplan) gives a core of 1,981 um square and a die of 2,701 um by 2,701 um, 7.30 mm2; the locked limits hold that outline as a goal.
 
-The closure's path, run by run, is in [runs/runs.rst](runs/runs.rst) and the records beside it: r19, the first full pass, missed setup by 1.622 ns; r25s first met setup at sign-off, before its ECO; r29 (one `make signoff` from an empty build folder) met setup and hold at sign-off but failed `electrical` on one unbuffered BIST compare net, `routing` on 18,310 Min_Area markers (its ECO wrote its database after an extraction in the same session, which drops every patch of the router) and `drc` on six M2.b markers; the ECO stage then extracted in a process of its own with its scale reset (each extraction after the first in a session had come out 1/0.88 too high), buffered the drivers that its extracted wires still showed over their limits, and left to sign-off one test-clock hold check that the two-corner session misreads, and r30 passed every one of those checks.
+The closure's path, run by run, is in [runs/runs.rst](runs/runs.rst) and the records beside it: r19, the first full pass, missed setup by 1.622 ns; r25s first met setup at sign-off, before its ECO; r29 (one `make signoff` from an empty build folder) met setup and hold at sign-off but failed `electrical` on one unbuffered BIST compare net, `routing` on 18,310 Min_Area markers (its ECO wrote its database after an extraction in the same session, which drops every patch of the router) and `drc` on six M2.b markers; the ECO stage then extracted in a process of its own with its scale reset (each extraction after the first in a session had come out 1/0.88 too high), buffered the drivers that its extracted wires still showed over their limits, and left to sign-off one test-clock hold check that the two-corner session misreads, and r30 passed every one of those checks; r31, the release run from an empty build folder, repeated r29's databases and r30's ECO byte for byte.
 
-Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze); timing closure to sign-off with no open item but the `tool:` row (r30); the power and test analyses, the hand-off views and the integration notes at r30.
-Open: the release 1.0 run (a clean clone of the release commit through `make signoff` from an empty build folder), its notes and tag; the weaknesses under Open below. The runs table is in [runs/runs.rst](runs/runs.rst).
+Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze); timing closure to sign-off with no open item but the `tool:` row (r30, and r31 from an empty build folder); the power and test analyses, the hand-off views and the integration notes (r31); release 1.0 (`effc42a`, tag `v1.0`, release run r31, [release notes](doc/release_notes.rst)).
+Open: the pending `tool:` row, which only a corrected sign-off command can close, and the weaknesses under Open below. The runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| shot of six components, ten sweeps, two lanes | at most 10,000 core cycles | 8,182 | sign-off r30 (RTL `bc9ac3b`) |
-| dropped shots at 10 kHz | 0 | 0 | sign-off r30 |
-| setup, slow corner | no negative slack in any mode | +0.202 ns in `mbist` (`u_capture.raw0_a_addr[3]` to `raw0_a_addr[2]`), +0.275 ns in `func` (`u_spi.request_address[5]` to `u_regs.read_data[9]`), `shift` +23.974 ns; r29 +0.125 ns, r19 -1.622 ns | sign-off r30; r29; r19 |
-| max slew, capacitance and fanout | within Liberty's limits | met at every corner in every mode (r29: one net at 2.628 ns for 2.507 ns; r19: 172 and 31 pins) | sign-off r30 |
-| hold, all corners | no negative slack | +0.030 ns at the fast corner (`u_fit_control.model0_b_addr[4]` to `model_bank0` `B_ADDR[4]`), +0.132 ns at the slow corner; removal and recovery met | sign-off r30 |
-| core clock insertion from the pad / skew | at most 3.5 ns / 0.6 ns | 3.098 ns / 0.555 ns over every `core_clk` sink on sign-off's slow-corner wires, SRAM clock pins included (PASS); r19 3.192 / 0.719 ns (FAIL) | own check on r30; r19 |
-| clock-pin slew, typical corner | at most 150 ps | 90.7 ps | sign-off r30 |
-| static IR drop per core rail | 1.6% at peak-load power (2% at 1.25 times) | 0.331% on VDD, 0.364% on VSS over the peak-load window; 0.413% and 0.454% at 1.25 times | sign-off `ir` and `make power-report` on r30 ([runs/r30_closure/r30_power_report.txt](runs/r30_closure/r30_power_report.txt)) |
-| electromigration | under 70% of the DC limit at 1.25 times the peak-load power | 36.14% at worst (a Metal1 rail segment of VDD) | own check on r30, peak window |
-| scan chains | eight, lengths within 10% | eight of 1,227 or 1,228 flops (9,823 scan flops), every chain shifting clean on the final netlist | own checks on r30 |
-| memory BIST on all eight macros | passes on the final netlist | passes (sign-off `gatesim`) | sign-off r30 |
-| DRC and LVS of the GDS | clean | clean: 591 rules with density, no marker; LVS 356,138 instances compared, no open or short; sign-off's `routing` has no open, short or rule violation; the kit's extra DRC rules left out and the I/O cells' own Pad.fR markers aside | sign-off r30 |
-| antenna | no net over the ratio | none | sign-off r30 |
-| power | | 123.8 mW over the workload's peak-load window (typical corner) | sign-off `power` on r30 |
+| shot of six components, ten sweeps, two lanes | at most 10,000 core cycles | 8,182 | sign-off r31 (RTL `bc9ac3b`) |
+| dropped shots at 10 kHz | 0 | 0 | sign-off r31 |
+| setup, slow corner | no negative slack in any mode | +0.202 ns in `mbist` (`u_capture.raw0_a_addr[3]` to `raw0_a_addr[2]`), +0.275 ns in `func` (`u_spi.request_address[5]` to `u_regs.read_data[9]`), `shift` +23.974 ns; r29 +0.125 ns, r19 -1.622 ns | sign-off r31; r29; r19 |
+| max slew, capacitance and fanout | within Liberty's limits | met at every corner in every mode (r29: one net at 2.628 ns for 2.507 ns; r19: 172 and 31 pins) | sign-off r31 |
+| hold, all corners | no negative slack | +0.030 ns at the fast corner (`u_fit_control.model0_b_addr[4]` to `model_bank0` `B_ADDR[4]`), +0.132 ns at the slow corner; removal and recovery met | sign-off r31 |
+| core clock insertion from the pad / skew | at most 3.5 ns / 0.6 ns | 3.098 ns / 0.555 ns over every `core_clk` sink on sign-off's slow-corner wires, SRAM clock pins included (PASS); r19 3.192 / 0.719 ns (FAIL) | own check on r31; r19 |
+| clock-pin slew, typical corner | at most 150 ps | 90.7 ps | sign-off r31 |
+| static IR drop per core rail | 1.6% at peak-load power (2% at 1.25 times) | 0.331% on VDD, 0.364% on VSS over the peak-load window; 0.413% and 0.454% at 1.25 times | sign-off `ir` and `make power-report` on r31 ([power report of r31](runs/r31_release/r31_power_report.txt)) |
+| electromigration | under 70% of the DC limit at 1.25 times the peak-load power | 36.14% at worst (a Metal1 rail segment of VDD) | own check on r31, peak window |
+| scan chains | eight, lengths within 10% | eight of 1,227 or 1,228 flops (9,823 scan flops), every chain shifting clean on the final netlist | own checks on r31 |
+| memory BIST on all eight macros | passes on the final netlist | passes (sign-off `gatesim`) | sign-off r31 |
+| DRC and LVS of the GDS | clean | clean: 591 rules with density, no marker; LVS 356,138 instances compared, no open or short; sign-off's `routing` has no open, short or rule violation; the kit's extra DRC rules left out and the I/O cells' own Pad.fR markers aside | sign-off r31 |
+| antenna | no net over the ratio | none | sign-off r31 |
+| power | | 123.8 mW over the workload's peak-load window (typical corner) | sign-off `power` on r31 |
 | die area | at most 7,296,000 um2 | 7,295,401 um2 (2,701 um square) | floorplan of every run since r08 |
-| cells | about 32,000 | 86,765 cells at synthesis, buffers and ties aside (sign-off's `size`; its `synth_cells` figure, 179,954, counts more), 60.57% utilization; 83,175 at freeze | sign-off r30 and own check; r01, r08, r19 |
+| cells | about 32,000 | 86,765 cells at synthesis, buffers and ties aside (sign-off's `size`; its `synth_cells` figure, 179,954, counts more), 60.57% utilization; 83,175 at freeze | sign-off r31 and own check; r01, r08, r19 |
 
 ## Building and testing
 
@@ -51,11 +53,12 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests, the four-state check and its bad case, the proof that the dig pipeline stays in reset in `mbist` and its bad case (SymbiYosys), the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and placement of the whole chip with scan stitching and timing repair, the floorplan check, `signoff run --early` on the placed database, the scan-enable check under the `func` and `mbist` SDCs, and each own check on its bad input.
-It took 27 to 39 minutes on this machine (r03 to r05); in fresh clones with an empty `HOME` through `.ci/run`, 34 minutes at `7f98d0a`, 22 minutes at `2e3aa62`, 20 minutes at `e2885d2`, 21 to 23 minutes at `a274991`, `ac035b2`, `cde90a9` and `d4bbed7`, 16 minutes at `d5d40a2` and `acd8b81`, and 15 minutes at `fd13b24`.
+It took 27 to 39 minutes on this machine (r03 to r05); in fresh clones with an empty `HOME` through `.ci/run`, 34 minutes at `7f98d0a`, 22 minutes at `2e3aa62`, 20 minutes at `e2885d2`, 21 to 23 minutes at `a274991`, `ac035b2`, `cde90a9` and `d4bbed7`, 16 minutes at `d5d40a2` and `acd8b81`, 15 minutes at `fd13b24`, and 18 minutes at `ac6d010` while the release run shared the machine.
 
 `make final` runs every stage to the GDS with seal ring and fill, `make views` writes the hand-off views into `build/views/VARIANT` (GDS with seal ring and fill, LEF abstract with the 67 bond pads as pins, netlist with and without physical cells, DEF, SPEF and interface Liberty at the slow, typical and fast corners, the mode SDCs), and `make signoff` runs both, the whole sign-off and the project's own checks (clock insertion and skew, electromigration, utilization, signal layers, scan chains and shift simulation, four-state check on the final netlist, scan enables, views read back) with their bad inputs.
 In r19, on eight threads, the stages to the routed chip took 63 minutes, the ECO stage (`make eco`, repair on the extracted wires and a second routing) 75 minutes, the last stage and the views 11 minutes, the sign-off 61 minutes (LVS and DRC the longest, the kit's extra DRC rules left out as a release of this size does, after one of their single-threaded parts ran for over three hours on r11) and the own checks 17 minutes.
 Since the repair at global route, that stage took 86 minutes (r21, eight threads) and 2 h 04 min (r22, six threads); detailed routing then starts only when the stage's slow-corner setup is within `GRT_GATE_NS` (0.2 ns) of met, and `make rc-correlate` gives the table of its estimates against the extraction.
+The release run r31 took 91 minutes to the routed chip, 2 h 23 min in the ECO stage, 21 minutes for the last stage and the views, 46 minutes in sign-off and 24 minutes for the own checks with their bad inputs, on eight threads.
 `make print-keys` lists the stage keys.
 Each stage is keyed by the content of its inputs, so a fresh checkout with the build folder of an earlier one redoes only the stages whose inputs changed; `FLOW_VARIANT` names the results folder.
 
@@ -71,6 +74,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 | `doc/verification.rst` | reference model, testbench runs, mutants and own checks |
 | `doc/integration.rst` | pinout, supplies, modes, board loads, interface timing at the pins, hand-off views, start-up, configuration and the test procedure |
 | `doc/pads.rst` | pad table, generated by `scripts/pad_table.py` from the final database |
+| `doc/release_notes.rst` | release 1.0: the release commit, the release run's verdict and figures, what the release holds |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the case generator |
@@ -84,20 +88,19 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-Sign-off r30 is the last run that sign-off judged (SIGNOFF OPEN, only the pending `tool:` row open; [runs/r30_closure.rst](runs/r30_closure.rst)); `signoff/pending` keeps only that row.
+Sign-off r31, the release run, is the last run that sign-off judged (SIGNOFF OPEN, only the pending `tool:` row open; [run record r31](runs/r31_release.rst)); `signoff/pending` keeps only that row.
 
-- Release 1.0: no clean clone has run `make signoff` from an empty build folder at the flow of `dc69a24` or later; r30 reused r29's stages to the routed chip under equal stage keys. That run (about 4 h 40 min on eight threads: r29's stages took 87 minutes to the routed chip, r30's ECO 1 h 56 min and the rest 1 h 13 min), its record, the release notes and the tag are still to come.
-- Sign-off's `top_layer` item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so with signoff 1.6d on r30; `scripts/check_signal_layers.py` (`make check-signal-layers`) stands in and passes on r30.
-- The fill-coupling measurement failed inside r30's command (it found no setup path within 0.5 ns of failing on the nominal extraction); it now reads the slow corner's wires as sign-off scales them, and run so on r30's layout, from the working checkout and not inside a `make signoff`, it bounds the fill's coupling on the 50 longest nets of the 54 paths within 0.5 ns of failing at 293.1 fF, at most 26.53% of one net's capacitance (`net35532`); no `make signoff` has yet run it so. The extraction itself does not see the fill, and Metal2 and GatPoly fill lie within 1.5 points of their minimum densities (r19 fill).
-- The hold repair under the flow's SDC pads a register's whole fanout where only its scan link needs the delay: `u_spi.request_address[5]` drives `u_regs` through three `sg13g2_dlygate4sd3_1` (2.0 ns slow) for a link to `u_capture.shot_skip_count[0]/SCD` that needs about 0.03 ns of them (run record r29). That crossing is r30's worst `func` path at sign-off (+0.275 ns). The cause, the two-corner session's test-clock latency behind the root muxes, is still in the flow's SDC before the ECO; the ECO now leaves one such check (`spi_mosi`) to sign-off.
-- The ECO stage does not print the endpoints behind its 'after round' figures, nor keep a round's database: r30's round 1 read hold -0.140 ns and 10 slew, capacitance or fanout misses that were not located (round 2 met them all). Its split of clock buffers over 8 loads counts antenna diodes as loads (r29's round 2 split `wire34014` for '13 loads'), not looked at further; and it takes no `rebuffer` chains out after its setup repair (r29's worst path ran through 14), not checked on r30.
+- Sign-off's `top_layer` item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so with signoff 1.6d on r31; `scripts/check_signal_layers.py` (`make check-signal-layers`) stands in and passes on r31.
+- The fill-coupling measurement chooses its paths on the slow corner's wires as sign-off scales them and, inside r31's command, bounds the fill's coupling on the 50 longest nets of the 54 paths within 0.5 ns of failing at 293.1 fF, at most 26.53% of one net's capacitance (`net35532`); that bound is a measurement, not a limit of the specification. The extraction itself does not see the fill, and Metal2 and GatPoly fill lie within 1.5 points of their minimum densities (r19 fill).
+- The hold repair under the flow's SDC pads a register's whole fanout where only its scan link needs the delay: `u_spi.request_address[5]` drives `u_regs` through three `sg13g2_dlygate4sd3_1` (2.0 ns slow) for a link to `u_capture.shot_skip_count[0]/SCD` that needs about 0.03 ns of them (run record r29). That crossing is r31's worst `func` path at sign-off (+0.275 ns), as it was r30's. The cause, the two-corner session's test-clock latency behind the root muxes, is still in the flow's SDC before the ECO; the ECO now leaves one such check (`spi_mosi`) to sign-off.
+- The ECO stage does not print the endpoints behind its 'after round' figures, nor keep a round's database: r30's and r31's round 1 read hold -0.140 ns and 10 slew, capacitance or fanout misses that were not located (round 2 met them all). Its split of clock buffers over 8 loads counts antenna diodes as loads (r29's round 2 split `wire34014` for '13 loads'), not looked at further; and it takes no `rebuffer` chains out after its setup repair (r29's worst path ran through 14), not checked on r30 or r31.
 - `GRT-0703` stopped r28's ECO inside its setup repair; the stage now keeps the repair's changes and goes on (`fd62af8`); no run since has met the error, so whether the caught error leaves a sound round is not known.
 - Only the raw banks' BIST stages and their capture read registers are fenced beside their pins (60.5 um at most, r29); the strip banks' stages stand up to 283.5 um from their pins (`filt_bank0`). Fencing all eight (r28a) congested global route over both SRAM strips; the strip banks' reads have not limited timing since the BIST stage went in.
 - The estimates at global route match the extraction at the median within 5% (review case F1) but not path by path (p10 to p90 0.96 to 1.14 on r21); r29 passed the global-route gate at -0.049 ns.
-- The kit's own standard-cell view (revision 0.1.4) is slower than the flow platform's copy (0.1.3), which the flow and sign-off read: on r30's final database with sign-off's parasitics setup reads -0.039 ns at the slow corner (2 endpoints in `gen_lane[0]`, -0.045 ns in all) against +0.202 ns (`mbist`) and +0.275 ns (`func`), and hold stays met (+0.006 ns at the fast corner) ([runs/r30_closure/kit_view/kit_view.txt](runs/r30_closure/kit_view/kit_view.txt)); r29 read -0.090 ns (6 endpoints) there. The chip is signed off on the platform's view, as the flow and sign-off read it.
+- The kit's own standard-cell view (revision 0.1.4) is slower than the flow platform's copy (0.1.3), which the flow and sign-off read: on r31's final database with sign-off's parasitics setup reads -0.039 ns at the slow corner (2 endpoints in `gen_lane[0]`, -0.045 ns in all) against +0.202 ns (`mbist`) and +0.275 ns (`func`), and hold stays met (+0.006 ns at the fast corner) ([kit view of r31](runs/r31_release/kit_view/kit_view.txt), as on r30); r29 read -0.090 ns (6 endpoints) there. The chip is signed off on the platform's view, as the flow and sign-off read it.
 - The `mbist` SDC leaves out the setup of the bus into its input registers and of the output and gate pads, which the held dig pipeline reset keeps still; the reset's hold is proved (`formal/mbist_hold.sby`), but that those registers take their reset from it is read from the RTL, not proved.
-- At 10 kHz the core finishes each shot about 2,600 core cycles before the next window is complete, so the matched filter of the next shot never runs during a fit, and the peak-load window's average includes that idle time (doc/verification.rst, Peak-load window).
-- The BIST register stage adds up to 436 BIST inputs driven from short wires, which need hold repair at the macros; one of its mutants (a BIST address bit inverted at a macro pin) survives, since the BIST writes every address before reading it through the same pins. The other survivors (the gate timer's late flag at the exact cycle of a delay's arrival, the primed flag's reset value) cannot be seen at any pin (doc/verification.rst).
-- The four-state check's `mbist` run on the final netlist ends with `mbist_fail` at 1 (r11, r25s, r29, r30; 0 on r16 and r19), while sign-off's gate-level BIST passes; the cause of the value in the four-state run was never shown.
+- At 10 kHz the core finishes each shot about 2,600 core cycles before the next window is complete, so the matched filter of the next shot never runs during a fit, and the peak-load window's average includes that idle time (verification notes, section Peak-load window).
+- The BIST register stage adds up to 436 BIST inputs driven from short wires, which need hold repair at the macros; one of its mutants (a BIST address bit inverted at a macro pin) survives, since the BIST writes every address before reading it through the same pins. The other survivors (the gate timer's late flag at the exact cycle of a delay's arrival, the primed flag's reset value) cannot be seen at any pin (verification notes, section Mutants).
+- The four-state check's `mbist` run on the final netlist ends with `mbist_fail` at 1 (r11, r25s, r29, r30, r31; 0 on r16 and r19), while sign-off's gate-level BIST passes. A probe outside the repository on r30's final netlist showed why: the kit's flop models switch `Q` with no delay, so at five macros the SRAM model samples a BIST enable that its register stage has already changed on the same clock edge, reads words never written and loses writes; with the flop models' `Q` delayed by 50 ps the same run races nowhere and ends with `mbist_fail` at 0 (verification notes, section Four-state check on the final netlist). The check itself still simulates without delay, so its `mbist_fail` is no result.
 - A lane whose two slowest multiplies each take two cycles (a trial branch, not merged) met every check of the bench, but counted from the SRAM read its lane latency is 14 cycles, over the requirements' 12; the current lane is at 12 from the read, so no lane stage can be added.
 - The chip is about 2.6 times the requirements' 32,000 cells (r01, r08); the core is 1,981 um at 52% at the floorplan, against the plan's 1,610 um. The locked `cells = 64000` states twice the requirements' 32,000 cells as the planned size, so the size check's ceiling is 96,000 cells.
