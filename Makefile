@@ -18,9 +18,14 @@ model-test:
 xcheck:
 	scripts/xcheck.sh
 
-# the check must find dig_gate unknown when its register loses the reset
+# the check must find dig_gate unknown when its register loses the reset, and the BIST run must
+# end failing when bit 0 of each macro's BIST read word is held at 1 (the other modes pass there)
 xcheck-bad:
 	scripts/xcheck.sh --bad; test $$? -eq 1
+	mkdir -p build/xcheck
+	set -o pipefail; scripts/xcheck.sh --bad-bist | tee build/xcheck/bad_bist.txt; test $$? -eq 1
+	grep -q "^mbist FAIL: no output unknown .* mbist_done=1 mbist_fail=1$$" build/xcheck/bad_bist.txt
+	grep -q "^func PASS:" build/xcheck/bad_bist.txt
 
 # the dig pipeline reset held in the mbist mode, which that mode's SDC rests on; the task bad ties
 # mbist_en to 0 and must fail (sby's expect fail)

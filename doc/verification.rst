@@ -256,9 +256,9 @@ Own checks
    * - floorplan and scan plan held against the placed database, the BIST stage of each bank that the flow fences (the raw banks) within 10 rows outside its halo on its pin side included
      - ``make check-floorplan``
      - ``make check-floorplan-bad``, in CI; ``make check-bist-stage-bad`` (the same bad case, whose ``raw_bank1`` stage reaches 540 um from its pins), in CI
-   * - four-state simulation of the control outputs after reset, in each mode (Icarus)
-     - ``make xcheck`` on RTL in CI; ``make xcheck-netlist`` on the final netlist, in ``func`` and ``mbist`` only, since in ``shift`` every output register of a stitched netlist carries chain data
-     - ``make xcheck-bad``, in CI
+   * - four-state simulation of the control outputs after reset, in each mode (Icarus), and in ``mbist`` the BIST's result at its end (``mbist_done`` high, ``mbist_fail`` low)
+     - ``make xcheck`` on RTL in CI; ``make xcheck-netlist`` on the final netlist, in ``func`` and ``mbist`` only, since in ``shift`` every output register of a stitched netlist carries chain data, with a run-time copy of the kit's cell models whose flip-flops and latches switch ``Q`` 50 ps after their event (section Four-state check on the final netlist)
+     - ``make xcheck-bad``, in CI: the ``dig_gate`` register without its reset (each mode must fail on an unknown ``dig_gate``), and bit 0 of each macro's BIST read word held at 1 (``mbist`` must end with ``mbist_fail`` at 1 and no output unknown, ``func`` must pass)
    * - core clock insertion delay and skew at the slow corner, with sign-off's wires
      - ``make check-clock-tree`` after sign-off; ``make check-clock-tree-extracted`` without it
      - ``make check-clock-tree-bad`` (its three cases and a missing SPEF), in CI
@@ -320,7 +320,12 @@ A probe outside the repository, on r30's final netlist (r31's is the same file) 
 * It then reads words that were never written (the compare flags of four macros unknown from 4,441 ns, element 1 at address 0) and loses writes (``model_bank0`` port A at 4,429 ns took enable 0 for a write of all ones); from 12,974 ns (element 2) reads return zeros where ones were written, and the fail flags of those five macros are set. The three other macros race nowhere, and the RTL run races nowhere.
 * The same run with only the kit's flip-flop models changed to give ``Q`` a delay of 50 ps had no such race, no mismatching compare and ``mbist_fail`` at 0.
 
-So ``mbist_fail`` in the four-state run is a fault of the zero-delay simulation, not of the netlist's logic; the check does not give ``Q`` a delay, so its ``mbist_fail`` value is no result, and no committed check reads the BIST's result on the final netlist other than sign-off's gate-level BIST.
+So ``mbist_fail`` in the four-state run was a fault of the zero-delay simulation, not of the netlist's logic, and up to release 1.0 (r31) the check's ``mbist_fail`` value was no result.
+
+Since then the netlist run gives ``Q`` that delay itself: ``scripts/xcheck.sh --netlist`` writes a copy of the kit's cell models into its build folder in which ``Q`` and ``Q_N`` of each of the 14 flip-flop and latch models switch 50 ps after their event (21 outputs; the script refuses to run if the kit's file gives another count), and the bench's ``mbist`` run fails unless the BIST ends with ``mbist_done`` high and ``mbist_fail`` low, in the RTL run too.
+``--no-q-delay`` reads the kit's file unchanged.
+On r32's clock-tree netlist (written from ``4_cts.odb``, the same file as r29's and r31's), the check passed in ``func`` and ``mbist`` with ``mbist_fail`` at 0, and with ``--no-q-delay`` its ``mbist`` run failed on ``mbist_fail`` at 1 with no output unknown; a netlist written at placement (``3_1_place_gp_skip_io.odb``) came out unknown on every output from the release of reset with and without the delay, and was not looked at further, since the check reads the final netlist.
+The RTL's bad case ``read_bit0_stuck_at_one`` (bit 0 of each macro's BIST read word held at 1) shows that the ``mbist`` run fails on a real BIST failure while no output is unknown.
 
 Layout checks
 -------------

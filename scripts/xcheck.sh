@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 set -u
 
-usage="usage: scripts/xcheck.sh [--netlist FILE | --bad]"
+usage="usage: scripts/xcheck.sh [--netlist FILE [--no-q-delay] | --bad | --bad-bist]"
 netlist=""
 bad=0
+bad_case=""
+q_delay=1
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist)
@@ -13,6 +15,16 @@ while [ $# -gt 0 ]; do
       ;;
     --bad)
       bad=1
+      bad_case=dig_gate_without_reset
+      shift
+      ;;
+    --bad-bist)
+      bad=1
+      bad_case=read_bit0_stuck_at_one
+      shift
+      ;;
+    --no-q-delay)
+      q_delay=0
       shift
       ;;
     *)
@@ -32,8 +44,9 @@ give_up() {
 }
 
 [ -z "$netlist" ] || [ $bad -eq 0 ] || give_up "--netlist and --bad exclude each other"
+[ -n "$netlist" ] || [ $q_delay -eq 1 ] || give_up "--no-q-delay goes with --netlist only"
 
-for tool in iverilog vvp python3 patch; do
+for tool in iverilog vvp python3 patch awk; do
   command -v $tool > /dev/null || give_up "$tool not found"
 done
 
@@ -52,7 +65,8 @@ for macro in $macros; do
   models+=("$sram/$macro.v")
 done
 models+=("$kit/sg13g2_io/verilog/sg13g2_io.v")
-models+=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
+stdcell=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+models+=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v")
 
 # design sources
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -61,10 +75,10 @@ if [ -n "$netlist" ]; then
   run=netlist
   sources=("$netlist" tests/xcheck/bondpad_70x70.v)
 elif [ $bad -eq 1 ]; then
-  run=bad
+  run=$bad_case
   sources=()
   for file in $rtl; do
-    sources+=("build/xcheck/bad/$file")
+    sources+=("build/xcheck/$run/$file")
   done
 else
   run=rtl
@@ -75,15 +89,38 @@ work=build/xcheck/$run
 rm -rf "$work"
 mkdir -p "$work" || give_up "cannot create $work"
 
-# the bad case drops the reset of the dig_gate register in a copy of the rtl
+# a bad case patches a copy of the rtl: dig_gate_without_reset drops the reset of the dig_gate
+# register, read_bit0_stuck_at_one holds bit 0 of every macro's BIST read word at 1
 if [ $bad -eq 1 ]; then
   for file in $rtl; do
     [ -r "$file" ] || give_up "$file is missing"
     mkdir -p "$work/$(dirname "$file")"
     cp "$file" "$work/$file"
   done
-  patch -s -p1 -d "$work" -i "$PWD/tests/cases/xcheck_bad/dig_gate_without_reset.patch" \
-    || give_up "tests/cases/xcheck_bad/dig_gate_without_reset.patch does not apply"
+  patch -s -p1 -d "$work" -i "$PWD/tests/cases/xcheck_bad/$bad_case.patch" \
+    || give_up "tests/cases/xcheck_bad/$bad_case.patch does not apply"
+fi
+
+# The kit's flip-flop and latch models switch Q with no delay. In the final netlist, where a
+# macro's clock passes more cells from the core_clk pad than a BIST input from its register,
+# the SRAM model then samples that input's next value at the same clock edge. The netlist run
+# reads a run-time copy of the cell models in which Q and Q_N of every flip-flop and latch have
+# a delay of 50 ps (the models' timescale is 1 ns / 10 ps); --no-q-delay reads the kit's file.
+[ -r "$stdcell" ] || give_up "$stdcell is missing"
+if [ -n "$netlist" ] && [ $q_delay -eq 1 ]; then
+  delayed=$work/sg13g2_stdcell_q_delay.v
+  awk '/^module sg13g2_(s?dfr|sdfbbp|dl[lh])/ { sequential = 1 }
+       /^endmodule/ { sequential = 0 }
+       sequential && /^[ \t]*buf \((Q|Q_N), int_fwire_IQN?\);/ { sub(/buf \(/, "buf #0.05 ("); changed++ }
+       { print }
+       END { print "// Q delays given: " changed + 0 > "/dev/stderr" }' "$stdcell" > "$delayed" 2> "$work/q_delay.txt" \
+    || give_up "cannot write $delayed"
+  # each of the 14 flip-flop and latch models has Q, and 7 have Q_N as well
+  grep -qx "// Q delays given: 21" "$work/q_delay.txt" \
+    || give_up "the kit's cell models changed: $(cat "$work/q_delay.txt"), 21 expected"
+  models+=("$delayed")
+else
+  models+=("$stdcell")
 fi
 
 bench=tests/xcheck/wfp_xcheck_tb.sv

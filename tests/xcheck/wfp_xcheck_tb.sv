@@ -155,7 +155,11 @@ module wfp_xcheck_tb;
     #2;
     checking = 1'b0;
 
-    if (unknown_edges == 0) begin
+    if (unknown_edges == 0 && mode == "mbist" && (mbist_done !== 1'b1 || mbist_fail !== 1'b0)) begin
+      // the bist run must end done and without a failing macro
+      $display("%s FAIL: no output unknown over %0d cycles after reset, but the BIST ended with mbist_done=%b mbist_fail=%b",
+               mode, cycles, mbist_done, mbist_fail);
+    end else if (unknown_edges == 0) begin
       $display("%s PASS: %0d dig_clk edges over %0d cycles after reset, no output unknown, mbist_done=%b mbist_fail=%b",
                mode, edges, cycles, mbist_done, mbist_fail);
     end else begin

@@ -101,6 +101,6 @@ Sign-off r31, the release run, is the last run that sign-off judged (SIGNOFF OPE
 - The `mbist` SDC leaves out the setup of the bus into its input registers and of the output and gate pads, which the held dig pipeline reset keeps still; the reset's hold is proved (`formal/mbist_hold.sby`), but that those registers take their reset from it is read from the RTL, not proved.
 - At 10 kHz the core finishes each shot about 2,600 core cycles before the next window is complete, so the matched filter of the next shot never runs during a fit, and the peak-load window's average includes that idle time (verification notes, section Peak-load window).
 - The BIST register stage adds up to 436 BIST inputs driven from short wires, which need hold repair at the macros; one of its mutants (a BIST address bit inverted at a macro pin) survives, since the BIST writes every address before reading it through the same pins. The other survivors (the gate timer's late flag at the exact cycle of a delay's arrival, the primed flag's reset value) cannot be seen at any pin (verification notes, section Mutants).
-- The four-state check's `mbist` run on the final netlist ends with `mbist_fail` at 1 (r11, r25s, r29, r30, r31; 0 on r16 and r19), while sign-off's gate-level BIST passes. A probe outside the repository on r30's final netlist showed why: the kit's flop models switch `Q` with no delay, so at five macros the SRAM model samples a BIST enable that its register stage has already changed on the same clock edge, reads words never written and loses writes; with the flop models' `Q` delayed by 50 ps the same run races nowhere and ends with `mbist_fail` at 0 (verification notes, section Four-state check on the final netlist). The check itself still simulates without delay, so its `mbist_fail` is no result.
+- The four-state check's `mbist` run on the final netlist ended with `mbist_fail` at 1 up to release 1.0 (r11, r25s, r29, r30, r31; 0 on r16 and r19), while sign-off's gate-level BIST passed: the kit's flop models switch `Q` with no delay, so at five macros the SRAM model sampled a BIST enable that its register stage had already changed on the same clock edge (verification notes, section Four-state check on the final netlist). The netlist run now gives the flip-flop and latch models' `Q` a delay of 50 ps in a run-time copy and fails unless the BIST ends with `mbist_done` high and `mbist_fail` low; on r32's clock-tree netlist it passes with `mbist_fail` at 0, and fails on `mbist_fail` at 1 without the delay. The release's own checks (r31) ran the earlier check.
 - A lane whose two slowest multiplies each take two cycles (a trial branch, not merged) met every check of the bench, but counted from the SRAM read its lane latency is 14 cycles, over the requirements' 12; the current lane is at 12 from the read, so no lane stage can be added.
 - The chip is about 2.6 times the requirements' 32,000 cells (r01, r08); the core is 1,981 um at 52% at the floorplan, against the plan's 1,610 um. The locked `cells = 64000` states twice the requirements' 32,000 cells as the planned size, so the size check's ceiling is 96,000 cells.
