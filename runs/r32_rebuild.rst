@@ -4,7 +4,7 @@ r32: release 1.0 rebuilt on a replaced machine
 
 r32 rebuilds release 1.0 on a machine that replaced the one of r31, with no build folder left from any earlier run.
 A clean clone of ``8a77c39`` (the flow and RTL of ``effc42a``, the release commit; the commits between them changed records, documents and the pending row's reason only), with ``build`` linked to an empty folder, ran one ``make signoff SIGNOFF_ARGS="-j 8 --record"`` on eight threads (the configuration's ``NUM_CORES``), with nothing run by hand, from 00:43 UTC.
-The run was cut off before its end: when this record was last written (05:00 UTC) it was in the ECO stage's first round, in the second detailed route of its antenna repair, and it did not go on from there. So r32 has no final database, no sign-off verdict and no own-check figure, and none of the figures in the README are its own; they stay r31's.
+The run was cut off before its end: when this record was last written (05:20 UTC) it was in the ECO stage's first round, in the third detailed route of its antenna repair (207 nets, then 5, as r31), and it did not go on from there. So r32 has no final database, no sign-off verdict and no own-check figure, and none of the figures in the README are its own; they stay r31's.
 The four-state check as changed after the release (``b5f5c41``) and sign-off's ``routing`` check, the pending ``tool:`` row's, were run beside it on its databases.
 
 Stages
@@ -25,8 +25,8 @@ Stages
    * - detailed route, filler cells
      - 57 min (to 03:09)
      - 41 min
-   * - ECO, round 1 so far: extraction, repair, global and detailed route, the first antenna repair (207 nets, as r31)
-     - from 03:09, cut off after 05:00
+   * - ECO, round 1 so far: extraction, repair, global and detailed route, two antenna repairs (207 nets, then 5, as r31)
+     - from 03:09, cut off after 05:20
      - 2 h 23 min for both rounds
 
 The machine reads slower than r31's: the stages to the routed chip took 2 h 25 min against 1 h 31 min, partly beside the CI rehearsals.
