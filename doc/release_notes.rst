@@ -2,7 +2,7 @@
 Release notes, 1.0
 ==================
 
-Release 1.0 of Utreran-WFP is commit ``effc42a``, tagged ``v1.0``.
+Release 1.0 of Utreran-WFP is commit ``effc42a``, tagged ``v1.0`` where the repository keeps its tags.
 It holds the RTL of ``bc9ac3b`` (RTL freeze at ``a20ea96``, and three changes after freeze, each for a miss of a layout run), the flow of ``dc69a24``, the sign-off configuration with its locked limits, the own checks, and the specification, interface specification, design review, verification notes and integration notes.
 The commits after ``effc42a`` add the release run's record, these notes and the documents' figures of that run; none of them changes an input of a stage or of a check, but for the pending row's reason, which now names r31 among the runs that tried the item again.
 
@@ -97,4 +97,4 @@ In short: the ``tool:`` row above; the kit's 0.1.4 cell view reads setup -0.039 
 Rebuilding
 ==========
 
-On a machine with the tools that the project overview lists, check out ``v1.0`` (commit ``effc42a``) and run ``make signoff SIGNOFF_ARGS="-j 8 --record"`` with an empty build folder, about 5 h 25 min on eight threads; ``make ci`` is the shorter test that CI runs.
+On a machine with the tools that the project overview lists, check out commit ``effc42a`` (tag ``v1.0``) and run ``make signoff SIGNOFF_ARGS="-j 8 --record"`` with an empty build folder, about 5 h 25 min on eight threads; ``make ci`` is the shorter test that CI runs.

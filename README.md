@@ -8,7 +8,7 @@ It is a standalone chip on IHP SG13G2: 67 pads, eight SRAM macros and about 87,0
 
 ## Status
 
-**Release 1.0 is commit `effc42a`, tagged `v1.0`** ([release notes](doc/release_notes.rst)).
+**Release 1.0 is commit `effc42a`**, tagged `v1.0` where the repository keeps its tags ([release notes](doc/release_notes.rst)).
 Its release run, r31, was one `make signoff SIGNOFF_ARGS="-j 8 --record"` on eight threads in a clean clone of `effc42a` with an empty build folder, with nothing run by hand, 5 h 25 min from synthesis to the last own check ([run record r31](runs/r31_release.rst)).
 
 **Sign-off r31 is SIGNOFF OPEN with no item open but the pending `tool:` row**: 27 checks passed, among them setup, hold, slew, capacitance and fanout in every mode and corner, DRC with density, LVS, antenna, parasitics, clocks, IR drop, power, equivalence, the gate-level bench and BIST; `routing` is open only on its `top_layer` item, which counts the 49 signal ports' TopMetal2 pins on their bond pads as nets above Metal5, a fault of the tool for a pad-ring chip, tried again with signoff 1.6d on r31 and on r32's global-route database, with no signal wire in it, with the same 49 (`signoff/pending`; `scripts/check_signal_layers.py` stands in and passes on r31).
