@@ -4,7 +4,7 @@ r32: release 1.0 rebuilt on a replaced machine
 
 r32 rebuilds release 1.0 on a machine that replaced the one of r31, with no build folder left from any earlier run.
 A clean clone of ``8a77c39`` (the flow and RTL of ``effc42a``, the release commit; the commits between them changed records, documents and the pending row's reason only), with ``build`` linked to an empty folder, ran one ``make signoff SIGNOFF_ARGS="-j 8 --record"`` on eight threads (the configuration's ``NUM_CORES``), with nothing run by hand, from 00:43 UTC.
-The run was cut off before its end: when this record was last written (05:20 UTC) it was in the ECO stage's first round, in the third detailed route of its antenna repair (207 nets, then 5, as r31), and it did not go on from there. So r32 has no final database, no sign-off verdict and no own-check figure, and none of the figures in the README are its own; they stay r31's.
+The run was cut off before its end: when this record was last written (05:52 UTC) it was in the ECO stage's second round, in its first detailed route, and it did not go on from there. Its ECO lines to that point are r31's line for line but for the repair commands' run times: round 1 changed 385 cells and 775 nets and read setup met, hold -0.140 ns and 10 slew, capacitance or fanout misses on its own extraction, and round 2 changed 82 cells and 146 nets. So r32 has no final database, no sign-off verdict and no own-check figure, and none of the figures in the README are its own; they stay r31's.
 The four-state check as changed after the release (``b5f5c41``) and sign-off's ``routing`` check, the pending ``tool:`` row's, were run beside it on its databases.
 
 Stages
@@ -25,8 +25,8 @@ Stages
    * - detailed route, filler cells
      - 57 min (to 03:09)
      - 41 min
-   * - ECO, round 1 so far: extraction, repair, global and detailed route, two antenna repairs (207 nets, then 5, as r31)
-     - from 03:09, cut off after 05:20
+   * - ECO: round 1 (extraction, repair, global and detailed route, antenna repairs on 207 and 5 nets, as r31) and round 2 to its first detailed route
+     - from 03:09, cut off after 05:52
      - 2 h 23 min for both rounds
 
 The machine reads slower than r31's: the stages to the routed chip took 2 h 25 min against 1 h 31 min, partly beside the CI rehearsals.
@@ -83,5 +83,5 @@ So the changed check has run on a netlist with the clock tree but not on a final
 Excerpts
 ========
 
-* ``r32_rebuild/r32_excerpts.txt``: the ``md5sum`` values, global route's last timing line, the ECO's lines so far beside r31's, the ``routing`` check's lines on the global-route database and the four-state check's lines.
+* ``r32_rebuild/r32_excerpts.txt``: the ``md5sum`` values, global route's last timing line, the ECO's lines as far as the run went, r31's line for line, the ``routing`` check's lines on the global-route database and the four-state check's lines.
 * The placement picture that the flow wrote in r32 (``wfp_chip_placed.png``) is r29's file byte for byte (``r29_closure/r29_placed.png``), as its database is; ``r32_rebuild/r32_routed.png`` (cells and macros) and ``r32_rebuild/r32_routed_grid_clock.png`` (the power grid and the clock nets over the cells) show r32's routed database with filler cells (``5_3_fillcell.odb``, before the ECO), drawn by ``flow/save_image.tcl``; ``r31_release/r31_eco_routed.png`` shows the chip after the ECO.

@@ -400,7 +400,7 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - as r26
    * - r32
      - ``bc9ac3b``; the flow of ``dc69a24`` at ``8a77c39`` (release 1.0's flow), eight threads, one ``make signoff`` in a clean clone with an empty build folder on a machine that replaced r31's
-     - the ECO stage's first round, its lines r31's as far as it went, where it was cut off (no final database, no sign-off); four-state check of ``b5f5c41`` on its clock-tree netlist, ``routing`` on its global-route database (``top_layer``: the same 49 ports, with no signal wire in the layout)
+     - the ECO stage's second round, its lines r31's as far as it went (round 1: hold -0.140, 10 misses), where it was cut off (no final database, no sign-off); four-state check of ``b5f5c41`` on its clock-tree netlist, ``routing`` on its global-route database (``top_layer``: the same 49 ports, with no signal wire in the layout)
      - databases to the routed chip byte for byte r29's and r31's; global route -0.049 (4 endpoints), as r29 and r31
      -
      -

@@ -16,7 +16,7 @@ Only SIGNOFF PASS is signed off, so the chip is not signed off by the command's 
 Every own check passed in r31's command, the fill-coupling measurement among them (it bounds the fill's coupling on the critical nets at 26.53% of one net's capacitance), and every bad input failed as it must.
 The figures below are r31's, at `effc42a`, unless a row says otherwise; the commits after `effc42a` change only records, documents, the pending row's reason and the four-state check (`b5f5c41`), which is no part of the flow.
 r31's databases from synthesis to the routed chip are byte for byte those that r29 built from an empty build folder at `0e26efb` under the same stage keys, and its ECO, sign-off and own-check figures equal r30's, which ran the ECO and the rest on r29's routed chip (run records r29, r30, r31).
-r32 rebuilt release 1.0 on a machine that replaced r31's, from a clean clone of `8a77c39` (the flow and RTL of `effc42a`) with an empty build folder, in one `make signoff`: its databases to the routed chip are again byte for byte r29's and r31's (3_6 to 5_3; `5_1_grt.odb` aside, whose routed result is equal), and its ECO lines were r31's as far as it went, but the run was cut off in the ECO stage's first round, so r32 has no final database, no sign-off verdict and no figure in the table below ([run record r32](runs/r32_rebuild.rst)).
+r32 rebuilt release 1.0 on a machine that replaced r31's, from a clean clone of `8a77c39` (the flow and RTL of `effc42a`) with an empty build folder, in one `make signoff`: its databases to the routed chip are again byte for byte r29's and r31's (3_6 to 5_3; `5_1_grt.odb` aside, whose routed result is equal), and its ECO lines were r31's as far as it went, but the run was cut off in the ECO stage's second round, so r32 has no final database, no sign-off verdict and no figure in the table below ([run record r32](runs/r32_rebuild.rst)).
 
 **RTL freeze** was declared at the RTL of commit `a20ea96` (first full sign-off run, r11).
 Three changes after freeze, each for a miss of a layout run, are in the RTL now, none of them moving a cycle but the second: the fit control's decodes come from flops, one kept copy per consumer (`fe3af78`, for r19's worst path); each SRAM wrapper has a register stage for the BIST request, write data and returned word beside its macro, with `mbist_done` one cycle later (`03fb022`, for r19's slew misses on the BIST bus); and the solver's accumulate destination, multiplier issue and two loads are decoded a cycle early and registered (merged at `bc9ac3b`, for r22's solver misses).
