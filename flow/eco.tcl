@@ -15,6 +15,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_buffers.tcl]
 source [file join [file dirname [info script]] eco_drv.tcl]
+source [file join [file dirname [info script]] eco_report.tcl]
 
 # spi_mosi against the SPI root's test clock: with both corners loaded, this timer gives the test
 # clocks behind the root muxes the slow corner's trunk latency at the fast corner as well (the flow
@@ -230,11 +231,13 @@ proc eco_misses {} {
 }
 for {set round 1} {1} {incr round} {
   eco_round $round
+  # the round's database is kept as 5_4_eco_roundN.odb, and its endpoints go to 5_4_eco_roundN.rpt
   set ::eco_spef $::env(RESULTS_DIR)/5_4_eco_round$round
-  extract_corners_apart $::eco_spef
+  extract_corners_apart $::eco_spef 1
   lassign [eco_misses] setup hold drv
   puts "eco after round $round: worst setup slack [format %.3f [expr {$setup * 1e9}]] ns, worst hold slack\
     [format %.3f [expr {$hold * 1e9}]] ns, $drv slew, capacitance and fanout misses"
+  eco_round_report $round
   if {($setup >= 0 && $hold >= 0 && $drv == 0) || $round == 3} {
     break
   }

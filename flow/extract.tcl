@@ -32,15 +32,20 @@ proc extract_corners {prefix} {
 # extract_parasitics drops from the wires in memory every patch that the router drew (sign-off's
 # routing check on r29's ECO result, whose database the stage wrote after its last extraction:
 # 15,555 Metal2, 2,063 Metal3 and 692 Metal4 Min_Area markers), so the database goes to a file, another
-# process extracts it, and the SPEFs are read back here
-proc extract_corners_apart {prefix} {
+# process extracts it, and the SPEFs are read back here; with keep set, that database stays, as
+# prefix.odb
+proc extract_corners_apart {prefix {keep 0}} {
   set odb ${prefix}_extract.odb
   write_db $odb
   set ::env(EXTRACT_ODB) $odb
   set ::env(EXTRACT_PREFIX) $prefix
   file delete -force ${prefix}_slow.spef ${prefix}_fast.spef
   exec openroad -no_splash -no_init -exit [file join $::extract_dir extract_apart.tcl] >@ stdout 2>@ stderr
-  file delete $odb
+  if {$keep} {
+    file rename -force $odb ${prefix}.odb
+  } else {
+    file delete $odb
+  }
   foreach corner {slow fast} {
     if {![file exists ${prefix}_${corner}.spef]} {
       error "extract_corners_apart: no ${prefix}_${corner}.spef"
