@@ -363,6 +363,7 @@ Four-state check
 
 The four-state check (Icarus) starts every register unknown, holds ``rst_n`` low for 8 ``dig_clk`` cycles and then, from 8 cycles after its release, checks 1 ns after every ``dig_clk`` edge for 2,048 cycles that ``dig_gate``, ``out_valid``, ``out_clk``, ``mbist_done``, ``mbist_fail``, ``irq``, ``out_data`` and, while ``spi_cs_n`` is high, ``spi_miso`` are never unknown.
 In ``mbist`` it follows the BIST to its end and fails unless ``mbist_done`` ends high and ``mbist_fail`` low; on the final netlist the kit's flip-flop and latch models are given a ``Q`` delay of 50 ps, without which the zero-delay simulation races at five macros (verification notes, section Four-state check on the final netlist).
+On release 1.0's final netlist (read in r33, the same file as r31's) it passes in ``func`` and ``mbist``, the BIST ending with ``mbist_done`` at 1 and ``mbist_fail`` at 0.
 It runs in ``func``, ``mbist`` and ``shift`` on the RTL, where ``shift`` leaves out ``out_data[7:0]``, and in ``func`` and ``mbist`` on the final netlist, where every output register carries chain data in ``shift``.
 So in ``func`` and ``mbist`` a tester can compare every output from 8 ``dig_clk`` cycles after the release of ``rst_n``.
 It does not cover SPI traffic, the data on the input bus, or any internal state that does not reach these outputs.

@@ -854,6 +854,7 @@ The design repair holds every driver to 30% of its Liberty capacitance limit (0.
 Ahead of that repair, each group of flops (at most eight, within 60 um) that the tree builder hung on a branch net more than 200 um from the branch's buffer gets an ``sg13g2_buf_4`` beside it, so that their clock pins see a short wire (``flow/clock_buffers.tcl``): r19's tree left 30 such flops, up to 1,334 um away, and the longest wire gave a clock-pin slew of 607 ps at the typical corner with placement estimates, for 150 ps.
 Only new and resized cells are legalized.
 The chip is then routed again from global routing, with the filler in place, and up to three antenna rounds follow, each with the filler taken out so that a diode finds a free site.
+After each round the chip is extracted again; the round's ten worst setup and hold endpoints per clock group, its worst hold path and its slew, capacitance and fanout violators go to ``5_4_eco_roundN.rpt`` and the log, and its routed database stays as ``5_4_eco_roundN.odb`` (``flow/eco_report.tcl``), and a further round follows while a miss is left, at most three.
 An incremental route of only the changed nets does not serve here: the router reads its own extended wire ends on the off-grid pins of the SRAMs and pads as diagonal wires (DRT-1010), and with those nets cleared as well it started from 752,031 violations on r15's layout.
 
 In ``mbist`` and ``shift`` the tester's inputs are timed against ``core_clk``, which reaches the scan inputs of the chain heads on ``dig_data`` and the reset pins behind ``rst_n`` about 2.5 ns after the data.

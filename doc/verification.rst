@@ -325,6 +325,7 @@ So ``mbist_fail`` in the four-state run was a fault of the zero-delay simulation
 Since then the netlist run gives ``Q`` that delay itself: ``scripts/xcheck.sh --netlist`` writes a copy of the kit's cell models into its build folder in which ``Q`` and ``Q_N`` of each of the 14 flip-flop and latch models switch 50 ps after their event (21 outputs; the script refuses to run if the kit's file gives another count), and the bench's ``mbist`` run fails unless the BIST ends with ``mbist_done`` high and ``mbist_fail`` low, in the RTL run too.
 ``--no-q-delay`` reads the kit's file unchanged.
 On r32's clock-tree netlist (written from ``4_cts.odb``, the same file as r29's and r31's), the check passed in ``func`` and ``mbist`` with ``mbist_fail`` at 0, and with ``--no-q-delay`` its ``mbist`` run failed on ``mbist_fail`` at 1 with no output unknown; a netlist written at placement (``3_1_place_gp_skip_io.odb``) came out unknown on every output from the release of reset with and without the delay, and was not looked at further, since the check reads the final netlist.
+On r33's final netlist, which is release 1.0's final netlist byte for byte (r31's), the check passed in ``func`` and ``mbist`` with ``mbist_fail`` at 0, and with ``--no-q-delay`` its ``mbist`` run failed on ``mbist_fail`` at 1 with no output unknown (run record r33).
 The RTL's bad case ``read_bit0_stuck_at_one`` (bit 0 of each macro's BIST read word held at 1) shows that the ``mbist`` run fails on a real BIST failure while no output is unknown.
 
 Layout checks
