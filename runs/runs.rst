@@ -410,7 +410,7 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - as r26
    * - r33
      - ``bc9ac3b``; the flow of ``d5330ff`` (the ECO stage's round reports and kept round databases), eight threads, ``make signoff`` in r32's clone and build folder, whose stages to the routed chip have the same keys
-     - the last stage (fill) when its record was written; no sign-off verdict of its own; the four-state check of ``b5f5c41`` passed on its final netlist
+     - sign-off under way when its record was written (22 passed, ``routing`` open on ``top_layer`` as r31); no verdict of its own; the four-state check of ``b5f5c41`` passed on its final netlist
      - ECO database and final netlist byte for byte r31's; round 1's misses located: hold -0.140 at ``frame_bank1.u_macro/A_DIN[27]`` (slow), ten fanout misses made by antenna diodes
      -
      - as r31 (round 1 -0.140, round 2 +0.03 at ``model_bank0`` ``B_ADDR[4]``)

@@ -17,7 +17,7 @@ Every own check passed in r31's command, the fill-coupling measurement among the
 The figures below are r31's, at `effc42a`, unless a row says otherwise; the commits after `effc42a` change only records, documents, the pending row's reason, the four-state check (`b5f5c41`), which is no part of the flow, and the ECO stage's round reports (`d5330ff`), which leave its database byte for byte as it was (r33).
 r31's databases from synthesis to the routed chip are byte for byte those that r29 built from an empty build folder at `0e26efb` under the same stage keys, and its ECO, sign-off and own-check figures equal r30's, which ran the ECO and the rest on r29's routed chip (run records r29, r30, r31).
 r32 rebuilt release 1.0 on a machine that replaced r31's, from a clean clone of `8a77c39` (the flow and RTL of `effc42a`) with an empty build folder, in one `make signoff`: its databases to the routed chip are again byte for byte r29's and r31's (3_6 to 5_3; `5_1_grt.odb` aside, whose routed result is equal), and its ECO lines were r31's as far as it went, but the run was cut off in the ECO stage's second round, so r32 has no final database, no sign-off verdict and no figure in the table below ([run record r32](runs/r32_rebuild.rst)).
-r33 then ran the ECO stage as changed at `d5330ff`, which writes each round's endpoints and keeps each round's database, and the stages after it on r32's routed chip: its ECO database and final netlist are r31's byte for byte, its round reports locate round 1's misses (one SRAM hold check at -0.140 ns, and ten drivers over the fanout limit of 8 only by the antenna diodes of the round's own antenna repair), and the four-state check as changed after the release passed on that final netlist with `mbist_fail` at 0; it was in its last stage when these lines were written, so it has no sign-off verdict of its own ([run record r33](runs/r33_eco_rounds.rst)).
+r33 then ran the ECO stage as changed at `d5330ff`, which writes each round's endpoints and keeps each round's database, and the stages after it on r32's routed chip: its ECO database and final netlist are r31's byte for byte, its round reports locate round 1's misses (one SRAM hold check at -0.140 ns, and ten drivers over the fanout limit of 8 only by the antenna diodes of the round's own antenna repair), and the four-state check as changed after the release passed on that final netlist with `mbist_fail` at 0; its sign-off was under way when these lines were written (22 checks passed, `routing` open on the same 49 ports of the `top_layer` item, now on a final database too), so it has no sign-off verdict of its own ([run record r33](runs/r33_eco_rounds.rst)).
 
 **RTL freeze** was declared at the RTL of commit `a20ea96` (first full sign-off run, r11).
 Three changes after freeze, each for a miss of a layout run, are in the RTL now, none of them moving a cycle but the second: the fit control's decodes come from flops, one kept copy per consumer (`fe3af78`, for r19's worst path); each SRAM wrapper has a register stage for the BIST request, write data and returned word beside its macro, with `mbist_done` one cycle later (`03fb022`, for r19's slew misses on the BIST bus); and the solver's accumulate destination, multiplier issue and two loads are decoded a cycle early and registered (merged at `bc9ac3b`, for r22's solver misses).
@@ -27,7 +27,7 @@ At freeze, 52% starting utilization (2.041 mm2 of cells and macros at the floorp
 The closure's path, run by run, is in [runs/runs.rst](runs/runs.rst) and the records beside it: r19, the first full pass, missed setup by 1.622 ns; r25s first met setup at sign-off, before its ECO; r29 (one `make signoff` from an empty build folder) met setup and hold at sign-off but failed `electrical` on one unbuffered BIST compare net, `routing` on 18,310 Min_Area markers (its ECO wrote its database after an extraction in the same session, which drops every patch of the router) and `drc` on six M2.b markers; the ECO stage then extracted in a process of its own with its scale reset (each extraction after the first in a session had come out 1/0.88 too high), buffered the drivers that its extracted wires still showed over their limits, and left to sign-off one test-clock hold check that the two-corner session misreads, and r30 passed every one of those checks; r31, the release run from an empty build folder, repeated r29's databases and r30's ECO byte for byte.
 
 Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze); timing closure to sign-off with no open item but the `tool:` row (r30, and r31 from an empty build folder); the power and test analyses, the hand-off views and the integration notes (r31); release 1.0 (`effc42a`, tag `v1.0`, release run r31, [release notes](doc/release_notes.rst)).
-Open: the pending `tool:` row, which only a corrected sign-off command can close; r32 and r33 without a sign-off verdict of their own (r32 cut off in its ECO stage, r33 left in its last stage, on databases that are r31's); and the weaknesses under Open below. The runs table is in [runs/runs.rst](runs/runs.rst).
+Open: the pending `tool:` row, which only a corrected sign-off command can close; r32 and r33 without a sign-off verdict of their own (r32 cut off in its ECO stage, r33 left in its sign-off, on databases that are r31's); and the weaknesses under Open below. The runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
