@@ -9,7 +9,8 @@ include flow/flow.mk
 # the checks that every landing runs
 ci: model-test xcheck xcheck-bad formal bench place check-floorplan check-floorplan-bad place-early \
   check-scan-enable-placed check-scan-enable-bad check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad check-signal-layers-bad check-views-bad pad-table-bad rc-table-bad \
-  power-report-bad check-supply-links-bad check-fill-bad check-split-nets-bad check-bist-stage-bad
+  power-report-bad check-supply-links-bad check-fill-bad check-split-nets-bad check-bist-stage-bad \
+  rebuffer-chains-bad
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -64,13 +65,15 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
   xcheck-netlist check-signal-layers check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad \
   scan-shift-bad check-signal-layers-bad check-views check-views-bad pad-table pad-table-bad \
   interface-timing interface-timing-bad peak-window peak-window-bad power-report power-report-bad \
-  check-supply-links check-supply-links-bad check-fill check-fill-bad fill-coupling
+  check-supply-links check-supply-links-bad check-fill check-fill-bad fill-coupling rebuffer-chains rebuffer-chains-bad
 
 own-checks: check-clock-tree check-em check-utilization check-scan scan-shift xcheck-netlist check-signal-layers \
-  check-scan-enable check-views peak-window power-report check-supply-links check-fill fill-coupling check-split-nets
+  check-scan-enable check-views peak-window power-report check-supply-links check-fill fill-coupling check-split-nets \
+  rebuffer-chains
 own-checks-bad: check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad scan-shift-bad \
   xcheck-bad check-floorplan-bad check-signal-layers-bad check-scan-enable-bad check-views-bad pad-table-bad rc-table-bad \
-  interface-timing-bad peak-window-bad power-report-bad check-supply-links-bad timing-kit-view-bad check-fill-bad check-split-nets-bad check-bist-stage-bad
+  interface-timing-bad peak-window-bad power-report-bad check-supply-links-bad timing-kit-view-bad check-fill-bad check-split-nets-bad check-bist-stage-bad \
+  rebuffer-chains-bad
 
 # the floorplan check must find the BIST stage of the bad case's raw_bank1 540 um from its pins
 .PHONY: check-bist-stage-bad
@@ -87,6 +90,29 @@ check-split-nets:
 	mkdir -p $(OWN)
 	set -o pipefail; python3 scripts/spef_split_nets.py $(CLOCK_TREE_SPEF) --list $(OWN)/split_nets.txt \
 	  | tee $(OWN)/split_nets.log
+
+# the timing repair's rebuffer cells in the final netlist, their chains and their stages on sign-off's
+# reported setup paths at the slow corner (figures, no limit)
+REBUFFER_REPORTS = $(foreach mode,func mbist shift,$(SIGNOFF_OUT)/timing/$(mode)/slow_1p08V_125C/setup.rpt)
+rebuffer-chains:
+	mkdir -p $(OWN)
+	set -o pipefail; python3 scripts/rebuffer_chains.py --netlist $(FLOW_RESULTS)/6_final.v \
+	  --reports $(REBUFFER_REPORTS) | tee $(OWN)/rebuffer_chains.log
+
+# a chain of three counted, then the same netlist with a behavioural statement that the count does not
+# parse, and a report cut short
+rebuffer-chains-bad:
+	mkdir -p $(OWN)
+	python3 scripts/rebuffer_chains.py --netlist tests/cases/rebuffer_chains/chain.v \
+	  --reports tests/cases/rebuffer_chains/path.rpt > $(OWN)/rebuffer_chains_case.log
+	grep -q "^REBUFFER FIGURES cells 4 chains 2 longest 3 on_reported_paths_max 2$$" $(OWN)/rebuffer_chains_case.log
+	{ grep -v '^endmodule' tests/cases/rebuffer_chains/chain.v; echo '  always @(posedge a) z <= n6;'; echo endmodule; } \
+	  > $(OWN)/rebuffer_unparsed.v
+	! python3 scripts/rebuffer_chains.py --netlist $(OWN)/rebuffer_unparsed.v > $(OWN)/rebuffer_chains_bad.log
+	grep -q "^FAIL cannot run: unparsed statement" $(OWN)/rebuffer_chains_bad.log
+	! python3 scripts/rebuffer_chains.py --netlist tests/cases/rebuffer_chains/chain.v \
+	  --reports tests/cases/rebuffer_chains/cut.rpt > $(OWN)/rebuffer_chains_cut.log
+	grep -q "^FAIL cannot run: path 1 of .* has no slack line" $(OWN)/rebuffer_chains_cut.log
 
 check-split-nets-bad:
 	mkdir -p $(OWN)
@@ -348,7 +374,9 @@ check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --liberty $(SLOW_LIBS)
 
 # a missing GDS, an empty DEF, a LEF, netlist, SPEF and Liberty cut short, and a fast Liberty at the
-# slow corner's voltage
+# slow corner's voltage; then three readable Liberty views, whose order passes, and the same with the
+# fast view carrying the slow corner's clock-to-output delays, whose order fails (the other views are
+# missing there, so the whole check fails in both)
 check-views-bad:
 	mkdir -p $(OWN)
 	! $(PYTHON) scripts/check_views.py --views tests/cases/views_bad --liberty $(SLOW_LIBS) > $(OWN)/views_bad.log
@@ -358,6 +386,18 @@ check-views-bad:
 	  grep -q "^FAIL $$line" $(OWN)/views_bad.log || { echo "check-views-bad: no FAIL $$line"; exit 1; }; \
 	done
 	grep -q "^VIEWS FAIL" $(OWN)/views_bad.log
+	rm -rf $(OWN)/views_corners_good $(OWN)/views_corners_bad
+	$(PYTHON) tests/cases/views_corners/make_liberty.py --out $(OWN)/views_corners_good
+	$(PYTHON) tests/cases/views_corners/make_liberty.py --out $(OWN)/views_corners_bad --fast-as-slow
+	! $(PYTHON) scripts/check_views.py --views $(OWN)/views_corners_good --liberty $(SLOW_LIBS) \
+	  > $(OWN)/views_corners_good.log
+	grep -q "^PASS corners' order: 20 clock-to-output arcs fall" $(OWN)/views_corners_good.log
+	! $(PYTHON) scripts/check_views.py --views $(OWN)/views_corners_bad --liberty $(SLOW_LIBS) \
+	  > $(OWN)/views_corners_bad.log
+	grep -q "^FAIL clock-to-output delays do not fall from slow to typical to fast on 20 of 20 arcs" \
+	  $(OWN)/views_corners_bad.log
+	for corner in slow typ fast; do grep -q "^PASS wfp_chip_$$corner.lib" $(OWN)/views_corners_bad.log || \
+	  { echo "check-views-bad: wfp_chip_$$corner.lib of the corners' case not read"; exit 1; }; done
 
 # tables generated from the final database into doc/; DOC_RUN is the run named in them
 DOC_RUN ?= $(FLOW_VARIANT)

@@ -303,10 +303,13 @@ Own checks
      - ``make check-split-nets-bad`` (a written SPEF with one net in two halves, and a missing file), in CI
    * - every hand-off view read back
      - ``make check-views``, after ``make views``
-     - ``make check-views-bad``, in CI
+     - ``make check-views-bad`` (the cases below, and a fast view with the slow corner's clock-to-output delays), in CI
    * - setup and hold in every mode with the PDK's standard-cell view beside the platform's copy that sign-off reads (figures, no limit)
      - ``make timing-kit-view SIGNOFF_OUT=...``, after sign-off's timing
      - ``make timing-kit-view-bad`` (a sign-off folder without parasitics, a session on a missing SPEF, a path report cut short, a mode SDC without its common file)
+   * - the timing repair's ``rebuffer`` cells in the final netlist, the chains that they form, and their stages on sign-off's reported setup paths at the slow corner in each mode (figures, no limit)
+     - ``make rebuffer-chains``, after sign-off's timing
+     - ``make rebuffer-chains-bad`` (a small netlist whose chain of three must be counted, a netlist statement that the count does not parse, a path report cut short before its slack), in CI
 
 ``make signoff`` runs all of them but the flight lines and the figures of ``make timing-kit-view`` after the sign-off command; the figures of each run are in its record under ``runs/``.
 
@@ -469,11 +472,12 @@ Hand-off views
 KLayout reads the GDS (one top cell, the seal ring layer and fill on every metal), OpenROAD the LEF (every pin on TopMetal2 only, one shape on each of the 67 bond pads) and the DEF, each in a session of its own, since its reader stops the process on a broken file.
 Yosys reads both netlists (eight macros, no physical-only cell in the plain one, fill and 67 bond pads in the other).
 Each SPEF must hold its header and as many ``*END`` as ``*D_NET`` lines, and the three corners the same nets, with the slow and fast capacitance within 0.5% of 1.12 and 0.88 times the typical.
-Each Liberty file is parsed, read by OpenSTA without a warning, at its corner's voltage, with setup and hold arcs on ``dig_data``, ``spi_mosi`` and ``spi_cs_n`` and clock-to-output arcs on ``out_data``, ``out_valid``, ``dig_gate``, ``out_clk`` and ``spi_miso``, and the clock-to-output delay of ``out_data[0]`` must fall from slow to typical to fast.
+Each Liberty file is parsed, read by OpenSTA without a warning, at its corner's voltage, with setup and hold arcs on ``dig_data``, ``spi_mosi`` and ``spi_cs_n`` and clock-to-output arcs on ``out_data``, ``out_valid``, ``dig_gate``, ``out_clk`` and ``spi_miso``, and every clock-to-output arc's delay at the least load must fall from slow to typical to fast, since a view written in a timing session with several corners loaded takes another corner's delays (the fast view the slow corner's clock-to-output, which would hide hold misses on the board); ``flow/views_liberty.tcl`` writes each corner's view in a session of its own for that reason.
 OpenSTA reads each mode SDC on the plain netlist, with the files that it sources beside it, and must report at least one clock and no warning.
 The GDS, LEF and DEF must agree on the die size, and the DEF and the physical netlist on the instance count.
 Beyond these counts the views are not compared with each other, and the delays in the Liberty files are not checked against a timing run.
 ``tests/cases/views_bad/`` holds a LEF, a netlist, a SPEF and a typical Liberty cut short, an empty DEF and a fast Liberty at the slow corner's voltage, with the GDS missing, and the check must name each.
+``tests/cases/views_corners/make_liberty.py`` writes three readable Liberty views, once in order and once with the fast view carrying the slow corner's clock-to-output delays under the fast corner's header; the check must pass the order of the first (20 arcs) and fail that of the second on all 20 arcs, with each file read.
 
 Standard-cell views
 -------------------

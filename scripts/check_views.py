@@ -289,6 +289,10 @@ def check_liberty(path, facts, corner):
     if result.returncode != 0 or "LIBERTY READ 1" not in output or complaints:
         raise Bad(f"OpenSTA: {complaints[0] if complaints else 'the cell was not read'}")
     facts.setdefault("probe", {})[corner] = probe[0]
+    # every clock-to-output arc's delay at the least load, for the corners' order
+    facts.setdefault("arcs", {})[corner] = {
+        (name, arc["related_pin"], arc["timing_type"]): arc["cell_rise"] for name, arcs in pins.items() for arc in arcs
+        if arc.get("timing_type") in ("rising_edge", "falling_edge") and isinstance(arc.get("cell_rise"), float)}
     return f"cell {TOP} at {voltage:g} V, {len(pins)} pins, interface arcs present, {PROBE} {probe[0]:.3f} ns from dig_clk at the least load; OpenSTA reads it clean"
 
 
@@ -333,9 +337,23 @@ def cross_checks(facts):
                 ratio = spef[corner][1] / spef["typ"][1]
                 if abs(ratio - scale) > SCALE_ROOM:
                     failures.append(f"{corner} SPEF holds {ratio:.4f} of the typical capacitance, not {scale}")
-    probe = facts.get("probe", {})
-    if len(probe) == 3 and not probe["slow"] > probe["typ"] > probe["fast"]:
-        failures.append(f"{PROBE} delays do not fall from slow to fast: {probe}")
+    # a view written with several corners loaded takes another corner's delays (the fast one the slow
+    # corner's clock-to-output), which would hide hold misses at the board: every arc must fall from
+    # slow to typical to fast
+    arcs = facts.get("arcs", {})
+    if len(arcs) == 3:
+        common = sorted(set(arcs["slow"]) & set(arcs["typ"]) & set(arcs["fast"]))
+        disorder = [key for key in common if not arcs["slow"][key] > arcs["typ"][key] > arcs["fast"][key]]
+        if not common:
+            failures.append("the three Liberty views share no clock-to-output arc")
+        elif disorder:
+            shown = ", ".join(f"{pin} from {clock} {arcs['slow'][(pin, clock, kind)]:.3f}/"
+                              f"{arcs['typ'][(pin, clock, kind)]:.3f}/{arcs['fast'][(pin, clock, kind)]:.3f} ns"
+                              for pin, clock, kind in disorder[:3])
+            failures.append(f"clock-to-output delays do not fall from slow to typical to fast on {len(disorder)} of "
+                            f"{len(common)} arcs: {shown}")
+        else:
+            facts["order"] = f"{len(common)} clock-to-output arcs fall from slow to typical to fast"
     return failures
 
 
@@ -383,6 +401,8 @@ def main():
     for failure in cross_checks(facts):
         failures.append(failure)
         print(f"FAIL {failure}")
+    if "order" in facts:
+        print(f"PASS corners' order: {facts['order']}")
     print(f"VIEWS {'FAIL' if failures else 'PASS'}")
     sys.exit(1 if failures else 0)
 
