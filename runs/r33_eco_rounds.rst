@@ -10,7 +10,7 @@ It is a run on a build folder that an earlier run left, not one from an empty bu
 
 The round reports change nothing else: r33's ECO database (``5_4_eco.odb``) is byte for byte r31's and r30's, and its final netlist (``6_final.v``) is r31's, so its lines are r31's line for line, the round reports and the kept round databases aside (``md5sum`` in the excerpts).
 The four-state check as changed after the release (``b5f5c41``) ran on that final netlist beside the run and passed; so it has now run on the release's final netlist.
-The last stage and the views ended before 11:30 UTC. At 11:59 UTC, when this record was last written, its sign-off (signoff 1.6d, ``-j 8 --record``) was under way: 22 checks had passed, ``slack``, ``electrical``, ``corners``, ``gatesim``, ``antenna`` and ``power`` among them, and ``routing`` was OPEN on its ``top_layer`` item alone, with the same 49 signal ports on TopMetal2 at their bond pads, so the pending ``tool:`` row was tried again on a final database with signoff 1.6d and stands; DRC, LVS, IR drop and the rest had not reported, and the run was not waited for. So r33 has no sign-off verdict of its own. Since its ECO database and final netlist are r31's, r31's sign-off stands for them.
+The last stage and the views ended before 11:30 UTC. At 11:59 UTC, when this record was last written, its sign-off (signoff 1.6d, ``-j 8 --record``) was under way: 22 checks had passed, ``slack``, ``electrical``, ``corners``, ``gatesim``, ``antenna`` and ``power`` among them, and ``routing`` was OPEN on its ``top_layer`` item alone, with the same 49 signal ports on TopMetal2 at their bond pads, so the pending ``tool:`` row was tried again on a final database with signoff 1.6d and stands; The sign-off was stopped at 12:02 UTC, after its ``ir`` check (23 checks had then passed), when the machine ended every run; ``drc``, ``lvs`` and the own checks had not reported. So r33 has no sign-off verdict of its own. r34 ran sign-off and the own checks again on r33's databases: SIGNOFF OPEN with only the pending ``tool:`` row open, every figure r31's (run record r34).
 
 Stages
 ======
@@ -28,7 +28,7 @@ Stages
      - from 10:47, before the sign-off
      - 9 min and 12 min
    * - sign-off
-     - under way at 11:59 (22 checks passed, ``routing`` open on ``top_layer``, as r31)
+     - stopped at 12:02 after ``ir`` (23 checks passed, ``routing`` open on ``top_layer``, as r31); finished as r34
      - 46 min
 
 ECO round 1, located

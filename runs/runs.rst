@@ -410,11 +410,21 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - as r26
    * - r33
      - ``bc9ac3b``; the flow of ``d5330ff`` (the ECO stage's round reports and kept round databases), eight threads, ``make signoff`` in r32's clone and build folder, whose stages to the routed chip have the same keys
-     - sign-off under way when its record was written (22 passed, ``routing`` open on ``top_layer`` as r31); no verdict of its own; the four-state check of ``b5f5c41`` passed on its final netlist
+     - sign-off stopped after ``ir`` when the machine ended every run (23 passed, ``routing`` open on ``top_layer`` as r31); no verdict of its own (r34); the four-state check of ``b5f5c41`` passed on its final netlist
      - ECO database and final netlist byte for byte r31's; round 1's misses located: hold -0.140 at ``frame_bank1.u_macro/A_DIN[27]`` (slow), ten fanout misses made by antenna diodes
      -
      - as r31 (round 1 -0.140, round 2 +0.03 at ``model_bank0`` ``B_ADDR[4]``)
      - as r29
      - ECO antenna repairs on 207, 5 and 15 nets, as r31
+     -
+     - as r26
+   * - r34
+     - ``bc9ac3b``; r33's databases, sign-off at ``c916f5d`` and own checks at ``a7a1b0a`` (the view check's corners' order, the rebuffer chain count), eight threads, in r32's clone and build folder
+     - SIGNOFF OPEN: 27 passed, only the pending ``tool:`` row open (``top_layer``, the same 49 ports on a final database); every own check passed, every bad input failed; 157 rebuffer cells, longest chain 7, on no reported setup path
+     - as r31: +0.202 (``mbist``), +0.275 (``func``)
+     -
+     - as r31: +0.030 (fast), +0.132 (slow)
+     - as r29
+     - sign-off: DRC with density and LVS clean, no routing rule violation
      -
      - as r26

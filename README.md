@@ -11,13 +11,14 @@ It is a standalone chip on IHP SG13G2: 67 pads, eight SRAM macros and about 87,0
 **Release 1.0 is commit `effc42a`**, tagged `v1.0` where the repository keeps its tags ([release notes](doc/release_notes.rst)).
 Its release run, r31, was one `make signoff SIGNOFF_ARGS="-j 8 --record"` on eight threads in a clean clone of `effc42a` with an empty build folder, with nothing run by hand, 5 h 25 min from synthesis to the last own check ([run record r31](runs/r31_release.rst)).
 
-**Sign-off r31 is SIGNOFF OPEN with no item open but the pending `tool:` row**: 27 checks passed, among them setup, hold, slew, capacitance and fanout in every mode and corner, DRC with density, LVS, antenna, parasitics, clocks, IR drop, power, equivalence, the gate-level bench and BIST; `routing` is open only on its `top_layer` item, which counts the 49 signal ports' TopMetal2 pins on their bond pads as nets above Metal5, a fault of the tool for a pad-ring chip, tried again with signoff 1.6d on r31 and on r32's global-route database, with no signal wire in it, with the same 49 (`signoff/pending`; `scripts/check_signal_layers.py` stands in and passes on r31).
+**Sign-off r31 is SIGNOFF OPEN with no item open but the pending `tool:` row**: 27 checks passed, among them setup, hold, slew, capacitance and fanout in every mode and corner, DRC with density, LVS, antenna, parasitics, clocks, IR drop, power, equivalence, the gate-level bench and BIST; `routing` is open only on its `top_layer` item, which counts the 49 signal ports' TopMetal2 pins on their bond pads as nets above Metal5, a fault of the tool for a pad-ring chip, tried again with signoff 1.6d on r31, on r32's global-route database, with no signal wire in it, and on r34's final database, with the same 49 (`signoff/pending`; `scripts/check_signal_layers.py` stands in and passes on r31 and r34).
 Only SIGNOFF PASS is signed off, so the chip is not signed off by the command's verdict.
 Every own check passed in r31's command, the fill-coupling measurement among them (it bounds the fill's coupling on the critical nets at 26.53% of one net's capacitance), and every bad input failed as it must.
-The figures below are r31's, at `effc42a`, unless a row says otherwise; the commits after `effc42a` change only records, documents, the pending row's reason, the four-state check (`b5f5c41`), which is no part of the flow, and the ECO stage's round reports (`d5330ff`), which leave its database byte for byte as it was (r33).
+The figures below are r31's, at `effc42a`, unless a row says otherwise; the commits after `effc42a` change only records, documents, the pending row's reason, the four-state check (`b5f5c41`), which is no part of the flow, the ECO stage's round reports (`d5330ff`), which leave its database byte for byte as it was (r33), and two own checks (`a7a1b0a`: the view check's corners' order and the rebuffer chain count), which r34 ran on r33's databases.
 r31's databases from synthesis to the routed chip are byte for byte those that r29 built from an empty build folder at `0e26efb` under the same stage keys, and its ECO, sign-off and own-check figures equal r30's, which ran the ECO and the rest on r29's routed chip (run records r29, r30, r31).
 r32 rebuilt release 1.0 on a machine that replaced r31's, from a clean clone of `8a77c39` (the flow and RTL of `effc42a`) with an empty build folder, in one `make signoff`: its databases to the routed chip are again byte for byte r29's and r31's (3_6 to 5_3; `5_1_grt.odb` aside, whose routed result is equal), and its ECO lines were r31's as far as it went, but the run was cut off in the ECO stage's second round, so r32 has no final database, no sign-off verdict and no figure in the table below ([run record r32](runs/r32_rebuild.rst)).
-r33 then ran the ECO stage as changed at `d5330ff`, which writes each round's endpoints and keeps each round's database, and the stages after it on r32's routed chip: its ECO database and final netlist are r31's byte for byte, its round reports locate round 1's misses (one SRAM hold check at -0.140 ns, and ten drivers over the fanout limit of 8 only by the antenna diodes of the round's own antenna repair), and the four-state check as changed after the release passed on that final netlist with `mbist_fail` at 0; its sign-off was under way when these lines were written (22 checks passed, `routing` open on the same 49 ports of the `top_layer` item, now on a final database too), so it has no sign-off verdict of its own ([run record r33](runs/r33_eco_rounds.rst)).
+r33 then ran the ECO stage as changed at `d5330ff`, which writes each round's endpoints and keeps each round's database, and the stages after it on r32's routed chip: its ECO database and final netlist are r31's byte for byte, its round reports locate round 1's misses (one SRAM hold check at -0.140 ns, and ten drivers over the fanout limit of 8 only by the antenna diodes of the round's own antenna repair), and the four-state check as changed after the release passed on that final netlist with `mbist_fail` at 0; its sign-off was stopped after its `ir` check when the machine ended every run ([run record r33](runs/r33_eco_rounds.rst)).
+r34 then ran sign-off and the own checks again on r33's databases, in the same build folder (sign-off at `c916f5d`, own checks at `a7a1b0a`): SIGNOFF OPEN with 27 checks passed and only the pending `tool:` row open, the same 49 ports on a final database, every figure r31's, every own check passed and every bad input failed, with the view check's new corners' order (24 clock-to-output arcs fall from slow to typical to fast) and the new rebuffer chain count ([run record r34](runs/r34_signoff.rst)).
 
 **RTL freeze** was declared at the RTL of commit `a20ea96` (first full sign-off run, r11).
 Three changes after freeze, each for a miss of a layout run, are in the RTL now, none of them moving a cycle but the second: the fit control's decodes come from flops, one kept copy per consumer (`fe3af78`, for r19's worst path); each SRAM wrapper has a register stage for the BIST request, write data and returned word beside its macro, with `mbist_done` one cycle later (`03fb022`, for r19's slew misses on the BIST bus); and the solver's accumulate destination, multiplier issue and two loads are decoded a cycle early and registered (merged at `bc9ac3b`, for r22's solver misses).
@@ -27,7 +28,7 @@ At freeze, 52% starting utilization (2.041 mm2 of cells and macros at the floorp
 The closure's path, run by run, is in [runs/runs.rst](runs/runs.rst) and the records beside it: r19, the first full pass, missed setup by 1.622 ns; r25s first met setup at sign-off, before its ECO; r29 (one `make signoff` from an empty build folder) met setup and hold at sign-off but failed `electrical` on one unbuffered BIST compare net, `routing` on 18,310 Min_Area markers (its ECO wrote its database after an extraction in the same session, which drops every patch of the router) and `drc` on six M2.b markers; the ECO stage then extracted in a process of its own with its scale reset (each extraction after the first in a session had come out 1/0.88 too high), buffered the drivers that its extracted wires still showed over their limits, and left to sign-off one test-clock hold check that the two-corner session misreads, and r30 passed every one of those checks; r31, the release run from an empty build folder, repeated r29's databases and r30's ECO byte for byte.
 
 Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze); timing closure to sign-off with no open item but the `tool:` row (r30, and r31 from an empty build folder); the power and test analyses, the hand-off views and the integration notes (r31); release 1.0 (`effc42a`, tag `v1.0`, release run r31, [release notes](doc/release_notes.rst)).
-Open: the pending `tool:` row, which only a corrected sign-off command can close; r32 and r33 without a sign-off verdict of their own (r32 cut off in its ECO stage, r33 left in its sign-off, on databases that are r31's); and the weaknesses under Open below. The runs table is in [runs/runs.rst](runs/runs.rst).
+Open: the pending `tool:` row, which only a corrected sign-off command can close; r32 without a sign-off verdict of its own (cut off in its ECO stage; r33 and r34 took its routed chip on to sign-off); and the weaknesses under Open below. The runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,9 +56,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests, the four-state check and its bad case, the proof that the dig pipeline stays in reset in `mbist` and its bad case (SymbiYosys), the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and placement of the whole chip with scan stitching and timing repair, the floorplan check, `signoff run --early` on the placed database, the scan-enable check under the `func` and `mbist` SDCs, and each own check on its bad input.
-It took 27 to 39 minutes on this machine (r03 to r05); in fresh clones with an empty `HOME` through `.ci/run`, 34 minutes at `7f98d0a`, 22 minutes at `2e3aa62`, 20 minutes at `e2885d2`, 21 to 23 minutes at `a274991`, `ac035b2`, `cde90a9` and `d4bbed7`, 16 minutes at `d5d40a2` and `acd8b81`, 15 minutes at `fd13b24`, 18 minutes at `ac6d010` while the release run shared the machine, and on the machine of r32, while r32 ran, 27 minutes at `8a77c39`, 25 minutes at `b5f5c41` and 32 minutes at `a987ec8`, and while r33 ran, 31 minutes at `d5330ff`.
+It took 27 to 39 minutes on this machine (r03 to r05); in fresh clones with an empty `HOME` through `.ci/run`, 34 minutes at `7f98d0a`, 22 minutes at `2e3aa62`, 20 minutes at `e2885d2`, 21 to 23 minutes at `a274991`, `ac035b2`, `cde90a9` and `d4bbed7`, 16 minutes at `d5d40a2` and `acd8b81`, 15 minutes at `fd13b24`, 18 minutes at `ac6d010` while the release run shared the machine, and on the machine of r32, while r32 ran, 27 minutes at `8a77c39`, 25 minutes at `b5f5c41` and 32 minutes at `a987ec8`, while r33 ran, 31 minutes at `d5330ff`, and while r34 ran, 33 minutes at `a7a1b0a`.
 
-`make final` runs every stage to the GDS with seal ring and fill, `make views` writes the hand-off views into `build/views/VARIANT` (GDS with seal ring and fill, LEF abstract with the 67 bond pads as pins, netlist with and without physical cells, DEF, SPEF and interface Liberty at the slow, typical and fast corners, the mode SDCs), and `make signoff` runs both, the whole sign-off and the project's own checks (clock insertion and skew, electromigration, utilization, signal layers, scan chains and shift simulation, four-state check on the final netlist, scan enables, views read back) with their bad inputs.
+`make final` runs every stage to the GDS with seal ring and fill, `make views` writes the hand-off views into `build/views/VARIANT` (GDS with seal ring and fill, LEF abstract with the 67 bond pads as pins, netlist with and without physical cells, DEF, SPEF and interface Liberty at the slow, typical and fast corners, the mode SDCs), and `make signoff` runs both, the whole sign-off and the project's own checks (clock insertion and skew, electromigration, utilization, signal layers, scan chains and shift simulation, four-state check on the final netlist, scan enables, views read back with their corners' order, rebuffer chains) with their bad inputs.
 In r19, on eight threads, the stages to the routed chip took 63 minutes, the ECO stage (`make eco`, repair on the extracted wires and a second routing) 75 minutes, the last stage and the views 11 minutes, the sign-off 61 minutes (LVS and DRC the longest, the kit's extra DRC rules left out as a release of this size does, after one of their single-threaded parts ran for over three hours on r11) and the own checks 17 minutes.
 Since the repair at global route, that stage took 86 minutes (r21, eight threads) and 2 h 04 min (r22, six threads); detailed routing then starts only when the stage's slow-corner setup is within `GRT_GATE_NS` (0.2 ns) of met, and `make rc-correlate` gives the table of its estimates against the extraction.
 The release run r31 took 91 minutes to the routed chip, 2 h 23 min in the ECO stage, 21 minutes for the last stage and the views, 46 minutes in sign-off and 24 minutes for the own checks with their bad inputs, on eight threads.
@@ -90,12 +91,12 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-Sign-off r31, the release run, is the last run that sign-off judged (SIGNOFF OPEN, only the pending `tool:` row open; [run record r31](runs/r31_release.rst)); `signoff/pending` keeps only that row.
+Sign-off r31, the release run, judged release 1.0 (SIGNOFF OPEN, only the pending `tool:` row open; [run record r31](runs/r31_release.rst)), and r34 judged the same layout again with the same verdict ([run record r34](runs/r34_signoff.rst)); `signoff/pending` keeps only that row.
 
-- Sign-off's `top_layer` item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so with signoff 1.6d on r31, and on r32's global-route database, which holds no signal wire at all (run record r32); `scripts/check_signal_layers.py` (`make check-signal-layers`) stands in and passes on r31.
+- Sign-off's `top_layer` item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so with signoff 1.6d on r31, on r32's global-route database, which holds no signal wire at all (run record r32), and on r34's final database (run record r34); `scripts/check_signal_layers.py` (`make check-signal-layers`) stands in and passes on r31 and r34.
 - The fill-coupling measurement chooses its paths on the slow corner's wires as sign-off scales them and, inside r31's command, bounds the fill's coupling on the 50 longest nets of the 54 paths within 0.5 ns of failing at 293.1 fF, at most 26.53% of one net's capacitance (`net35532`); that bound is a measurement, not a limit of the specification. The extraction itself does not see the fill, and Metal2 and GatPoly fill lie within 1.5 points of their minimum densities (r19 fill).
 - The hold repair under the flow's SDC pads a register's whole fanout where only its scan link needs the delay: `u_spi.request_address[5]` drives `u_regs` through three `sg13g2_dlygate4sd3_1` (2.0 ns slow) for a link to `u_capture.shot_skip_count[0]/SCD` that needs about 0.03 ns of them (run record r29). That crossing is r31's worst `func` path at sign-off (+0.275 ns), as it was r30's. The cause, the two-corner session's test-clock latency behind the root muxes, is still in the flow's SDC before the ECO; the ECO now leaves one such check (`spi_mosi`) to sign-off.
-- The ECO stage's second round exists for one SRAM hold check and for fanout counted on antenna diodes: since `d5330ff` each round writes its endpoints and keeps its database, and r33's round 1 (the same lines as r30's and r31's) had its hold -0.140 ns at one pin, `frame_bank1.u_macro/A_DIN[27]` at the slow corner (the macro's hold time 0.94 ns), and its 10 misses were all fanout over 8 on drivers that carry 1 to 12 antenna diodes from the round's own antenna repair, none of them over 8 without its diodes (run record r33). Neither the antenna repair nor the fanout repair is told of the other, so each ECO takes a second round for it; not changed. The split of clock buffers over 8 loads counts the diodes too (`wire34014`: three SRAM clock pins and 10 diodes, split in r29's and r33's round 2); and the stage takes no `rebuffer` chains out after its setup repair (r29's worst path ran through 14), not checked on r30, r31 or r33.
+- The ECO stage's second round exists for one SRAM hold check and for fanout counted on antenna diodes: since `d5330ff` each round writes its endpoints and keeps its database, and r33's round 1 (the same lines as r30's and r31's) had its hold -0.140 ns at one pin, `frame_bank1.u_macro/A_DIN[27]` at the slow corner (the macro's hold time 0.94 ns), and its 10 misses were all fanout over 8 on drivers that carry 1 to 12 antenna diodes from the round's own antenna repair, none of them over 8 without its diodes (run record r33). Neither the antenna repair nor the fanout repair is told of the other, so each ECO takes a second round for it; not changed. The split of clock buffers over 8 loads counts the diodes too (`wire34014`: three SRAM clock pins and 10 diodes, split in r29's and r33's round 2); and the stage takes no `rebuffer` chains out after its setup repair (r29's worst path ran through 14): on the released layout (r34, `make rebuffer-chains`) 157 `rebuffer` cells form 126 chains, the longest of 7, none of sign-off's reported setup paths runs through one, and the worst path through the head of each of the four longest has +0.41 to +0.83 ns against the chip's +0.275 ns, so they do not limit it, but they stay in.
 - `GRT-0703` stopped r28's ECO inside its setup repair; the stage now keeps the repair's changes and goes on (`fd62af8`); no run since has met the error, so whether the caught error leaves a sound round is not known.
 - Only the raw banks' BIST stages and their capture read registers are fenced beside their pins (60.5 um at most, r29); the strip banks' stages stand up to 283.5 um from their pins (`filt_bank0`). Fencing all eight (r28a) congested global route over both SRAM strips; the strip banks' reads have not limited timing since the BIST stage went in.
 - The estimates at global route match the extraction at the median within 5% (review case F1) but not path by path (p10 to p90 0.96 to 1.14 on r21); r29 passed the global-route gate at -0.049 ns.
