@@ -10,7 +10,7 @@ include flow/flow.mk
 ci: model-test xcheck xcheck-bad formal bench place check-floorplan check-floorplan-bad place-early \
   check-scan-enable-placed check-scan-enable-bad check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad check-signal-layers-bad check-views-bad pad-table-bad rc-table-bad \
   power-report-bad check-supply-links-bad check-fill-bad check-split-nets-bad check-bist-stage-bad \
-  rebuffer-chains-bad
+  rebuffer-chains-bad check-mbist-held-placed check-mbist-held-bad
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -65,15 +65,16 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
   xcheck-netlist check-signal-layers check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad \
   scan-shift-bad check-signal-layers-bad check-views check-views-bad pad-table pad-table-bad \
   interface-timing interface-timing-bad peak-window peak-window-bad power-report power-report-bad \
-  check-supply-links check-supply-links-bad check-fill check-fill-bad fill-coupling rebuffer-chains rebuffer-chains-bad
+  check-supply-links check-supply-links-bad check-fill check-fill-bad fill-coupling rebuffer-chains rebuffer-chains-bad \
+  check-mbist-held check-mbist-held-placed check-mbist-held-bad
 
 own-checks: check-clock-tree check-em check-utilization check-scan scan-shift xcheck-netlist check-signal-layers \
   check-scan-enable check-views peak-window power-report check-supply-links check-fill fill-coupling check-split-nets \
-  rebuffer-chains
+  rebuffer-chains check-mbist-held
 own-checks-bad: check-clock-tree-bad check-em-bad check-utilization-bad check-scan-bad scan-shift-bad \
   xcheck-bad check-floorplan-bad check-signal-layers-bad check-scan-enable-bad check-views-bad pad-table-bad rc-table-bad \
   interface-timing-bad peak-window-bad power-report-bad check-supply-links-bad timing-kit-view-bad check-fill-bad check-split-nets-bad check-bist-stage-bad \
-  rebuffer-chains-bad
+  rebuffer-chains-bad check-mbist-held-bad
 
 # the floorplan check must find the BIST stage of the bad case's raw_bank1 540 um from its pins
 .PHONY: check-bist-stage-bad
@@ -215,6 +216,27 @@ check-scan-enable-placed: place
 	for mode in func mbist; do \
 	  ODB=$(FLOW_RESULTS)/3_place.odb MODE_SDC=constraints/wfp_$$mode.sdc EXPECT=0 $(SCAN_ENABLE) || exit 1; \
 	done
+
+# the registers whose setup the mbist SDC leaves out (the bus's input registers and every register
+# behind out_data, out_valid and dig_gate) are flip-flops held cleared by the dig pipeline reset under
+# the mbist SDC, given that reset's proof (formal/mbist_hold.sby); on the final and the placed database
+MBIST_HELD = LIBS="$(SLOW_LIBS)" openroad -threads 4 -exit scripts/check_mbist_held.tcl
+check-mbist-held:
+	mkdir -p $(OWN)
+	set -o pipefail; ODB=$(FLOW_RESULTS)/6_final.odb MODE_SDC=constraints/wfp_mbist.sdc $(MBIST_HELD) \
+	  | tee $(OWN)/mbist_held.log
+	grep -q "^MBIST HELD PASS" $(OWN)/mbist_held.log
+check-mbist-held-placed: place
+	mkdir -p $(OWN)
+	set -o pipefail; ODB=$(FLOW_RESULTS)/3_place.odb MODE_SDC=constraints/wfp_mbist.sdc $(MBIST_HELD) \
+	  | tee $(OWN)/mbist_held_placed.log
+	grep -q "^MBIST HELD PASS" $(OWN)/mbist_held_placed.log
+# in shift test_mode selects rst_n for the dig pipeline reset and the chain ends onto the ports, so
+# the same registers are not held there and the check must fail on both sides
+check-mbist-held-bad: place
+	mkdir -p $(OWN)
+	! ODB=$(FLOW_RESULTS)/3_place.odb MODE_SDC=constraints/wfp_shift.sdc $(MBIST_HELD) > $(OWN)/mbist_held_bad.log
+	grep -q "^MBIST HELD FAIL: 16 faults at the bus input registers and [1-9][0-9]* behind the ports" $(OWN)/mbist_held_bad.log
 
 # the shift mode holds scan_en at 1, so the check must fail there
 check-scan-enable-bad: place

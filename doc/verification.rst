@@ -310,6 +310,9 @@ Own checks
    * - the timing repair's ``rebuffer`` cells in the final netlist, the chains that they form, and their stages on sign-off's reported setup paths at the slow corner in each mode (figures, no limit)
      - ``make rebuffer-chains``, after sign-off's timing
      - ``make rebuffer-chains-bad`` (a small netlist whose chain of three must be counted, a netlist statement that the count does not parse, a path report cut short before its slack), in CI
+   * - the registers whose setup the ``mbist`` SDC leaves out held cleared by the dig pipeline reset (section Mode constraints)
+     - ``make check-mbist-held`` on the final database; ``make check-mbist-held-placed`` on the placed one, in CI
+     - ``make check-mbist-held-bad`` (the ``shift`` SDC, where ``test_mode`` selects ``rst_n``), in CI
 
 ``make signoff`` runs all of them but the flight lines and the figures of ``make timing-kit-view`` after the sign-off command; the figures of each run are in its record under ``runs/``.
 
@@ -440,7 +443,11 @@ Two facts that the mode SDCs rest on have checks of their own.
 ``formal/mbist_hold.sby`` proves with SymbiYosys (smtbmc, Yices, depth 16, multiclock) that ``wfp_clocking`` holds ``dig_pipe_rst_n`` at 0 at every step from the first reset on when ``test_mode`` is 0 and ``mbist_en`` is 1, whatever ``rst_n``, the soft resets and the clocks other than ``core_clk`` do; ``core_clk`` is assumed to run, and the clock mux cell has a behavioural model in the same folder.
 The ``mbist`` SDC rests on it where it leaves out the setup of the bus into its input registers and of the output and gate pads, which that reset holds; their hold stays timed.
 The task ``bad`` ties ``mbist_en`` to 0, where the pipeline leaves reset, and must fail.
-The proof covers the reset net only: that the bus's input registers, the output port's registers and the gate strobe take their reset from ``dig_pipe_rst_n`` is read from the RTL, and the bench's ``mbist`` run asserts ``out_valid`` and ``dig_gate`` low at every core cycle.
+The proof covers the reset net only, and the bench's ``mbist`` run asserts ``out_valid`` and ``dig_gate`` low at every core cycle.
+``scripts/check_mbist_held.tcl`` checks the rest on a database: with the output of ``u_clocking``'s ``dig_pipe_release`` register held at 0, as the proof shows it is in ``mbist`` (with ``test_mode`` at 0, ``dig_pipe_rst_n`` is that register), and the ``mbist`` SDC's case analysis, every bus input register (``u_capture.raw0_a_din*``) and every register that reaches ``out_data``, ``out_valid`` or ``dig_gate`` must be a flip-flop that its ``RESET_B`` clears, with that pin at a constant 0 in the timer's constant propagation.
+It finds the registers behind the ports by tracing the netlist back through every combinational and pad cell to the flip-flops, latches, macros and input ports that reach them, following no input that is constant and no arc that the constants disable outright (``report_disabled_edges``; arcs disabled only under a condition are followed, which can only add registers to judge); an input port, a macro or a latch reached, or a register not held, fails.
+It is structural, on the netlist, and relies on the proof for the register that it holds at 0; it does not prove that the netlist is the RTL (sign-off's ``equiv`` does that).
+On the placed database in CI (``make check-mbist-held-placed``) and on the final one (``make check-mbist-held``) it must pass under the ``mbist`` SDC (16 bus input registers and 18 registers behind the ports, r34); under the ``shift`` SDC, where ``test_mode`` selects ``rst_n`` for that reset, it must fail on all 16 input registers and on the registers behind the ports (``make check-mbist-held-bad``, in CI).
 
 ``scripts/check_scan_enable.tcl`` reads a database with the slow views and a mode SDC and fails unless every ``SCE`` pin has the logic value ``EXPECT`` under the SDC's case analysis, or when no ``SCE`` pin is found.
 The ``func`` and ``mbist`` SDCs rest on it where they bound the bus into the chain heads' scan inputs by the 40 ns scan period; it fails under the ``shift`` SDC, where ``scan_en`` is 1.

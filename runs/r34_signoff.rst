@@ -45,10 +45,17 @@ None of sign-off's reported setup paths at the slow corner runs through a ``rebu
 Through the head of each of the four longest chains the worst ``func`` setup path at the slow corner, on sign-off's slow-corner SPEF, has +0.50 ns (chain of 7, to ``u_fit_solver.held_h12[31]``), +0.41 ns (6, ``u_fit_solver.right_shift[5]``), +0.83 ns (6, ``u_fit_solver.damped2[31]``) and +0.71 ns (3, ``gen_lane[0].u_fit_lane.gn_6[14]``), where the same session's worst slack is sign-off's +0.275 ns (``r34_signoff/rebuffer_paths.tcl``, output ``r34_signoff/r34_rebuffer_paths.txt``).
 So the setup repair's chains, which r29's worst path ran through 14 of, do not limit the released layout; the stage still does not take them out.
 
+Registers held in mbist
+=======================
+
+The check that the registers whose setup the ``mbist`` SDC leaves out are held in reset there (``scripts/check_mbist_held.tcl``, written after the own checks above had run, and part of the own checks and CI from the commit of this record) ran on r33's databases in the same build folder:
+on the final database and on the placed one it passed under the ``mbist`` SDC: the 16 bus input registers (``u_capture.raw0_a_din*``) and the 18 registers behind ``out_data``, ``out_valid`` and ``dig_gate`` are flip-flops that ``RESET_B`` clears, with that pin at a constant 0 once ``u_clocking``'s ``dig_pipe_release`` register, which the proof holds at 0 in ``mbist``, is held at 0; under the ``shift`` SDC it failed on the placed database, on all 16 input registers and on the 16 registers that reach the ports there, as its bad input must (``r34_signoff/r34_mbist_held.txt``).
+
 Excerpts
 ========
 
 * ``r34_signoff/r34_excerpts.txt``: each check's status and time, every item of ``routing``, ``slack`` (setup and hold), ``drc``, ``lvs`` (the macros' edges aside), ``ir`` and ``power``, and the main figures, from sign-off's ``report.json`` by ``r34_signoff/excerpt.py``.
 * ``r34_signoff/r34_own_checks.txt``: the own checks' result lines.
+* ``r34_signoff/r34_mbist_held.txt``: the lines of the held-register check on the final and placed databases and on its bad input.
 * ``r34_signoff/rebuffer_paths.tcl`` and ``r34_signoff/r34_rebuffer_paths.txt``: the worst setup path through each of the four longest rebuffer chains.
 * No new layout picture: the final database is r33's, whose ECO database and final netlist are r31's; ``r31_release/r31_eco_routed.png`` shows that layout, and ``r33_eco_rounds/r33_round1_routed_grid_clock.png`` its grid and clock nets after ECO round 1.

@@ -55,10 +55,10 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, the four-state check and its bad case, the proof that the dig pipeline stays in reset in `mbist` and its bad case (SymbiYosys), the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and placement of the whole chip with scan stitching and timing repair, the floorplan check, `signoff run --early` on the placed database, the scan-enable check under the `func` and `mbist` SDCs, and each own check on its bad input.
+It runs the reference model's tests, the four-state check and its bad case, the proof that the dig pipeline stays in reset in `mbist` and its bad case (SymbiYosys), the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and placement of the whole chip with scan stitching and timing repair, the floorplan check, `signoff run --early` on the placed database, the scan-enable check under the `func` and `mbist` SDCs and the check that the `mbist` SDC's untimed registers are held in reset, both on the placed database, and each own check on its bad input.
 It took 27 to 39 minutes on this machine (r03 to r05); in fresh clones with an empty `HOME` through `.ci/run`, 34 minutes at `7f98d0a`, 22 minutes at `2e3aa62`, 20 minutes at `e2885d2`, 21 to 23 minutes at `a274991`, `ac035b2`, `cde90a9` and `d4bbed7`, 16 minutes at `d5d40a2` and `acd8b81`, 15 minutes at `fd13b24`, 18 minutes at `ac6d010` while the release run shared the machine, and on the machine of r32, while r32 ran, 27 minutes at `8a77c39`, 25 minutes at `b5f5c41` and 32 minutes at `a987ec8`, while r33 ran, 31 minutes at `d5330ff`, and while r34 ran, 33 minutes at `a7a1b0a`.
 
-`make final` runs every stage to the GDS with seal ring and fill, `make views` writes the hand-off views into `build/views/VARIANT` (GDS with seal ring and fill, LEF abstract with the 67 bond pads as pins, netlist with and without physical cells, DEF, SPEF and interface Liberty at the slow, typical and fast corners, the mode SDCs), and `make signoff` runs both, the whole sign-off and the project's own checks (clock insertion and skew, electromigration, utilization, signal layers, scan chains and shift simulation, four-state check on the final netlist, scan enables, views read back with their corners' order, rebuffer chains) with their bad inputs.
+`make final` runs every stage to the GDS with seal ring and fill, `make views` writes the hand-off views into `build/views/VARIANT` (GDS with seal ring and fill, LEF abstract with the 67 bond pads as pins, netlist with and without physical cells, DEF, SPEF and interface Liberty at the slow, typical and fast corners, the mode SDCs), and `make signoff` runs both, the whole sign-off and the project's own checks (clock insertion and skew, electromigration, utilization, signal layers, scan chains and shift simulation, four-state check on the final netlist, scan enables, registers held in `mbist`, views read back with their corners' order, rebuffer chains) with their bad inputs.
 In r19, on eight threads, the stages to the routed chip took 63 minutes, the ECO stage (`make eco`, repair on the extracted wires and a second routing) 75 minutes, the last stage and the views 11 minutes, the sign-off 61 minutes (LVS and DRC the longest, the kit's extra DRC rules left out as a release of this size does, after one of their single-threaded parts ran for over three hours on r11) and the own checks 17 minutes.
 Since the repair at global route, that stage took 86 minutes (r21, eight threads) and 2 h 04 min (r22, six threads); detailed routing then starts only when the stage's slow-corner setup is within `GRT_GATE_NS` (0.2 ns) of met, and `make rc-correlate` gives the table of its estimates against the extraction.
 The release run r31 took 91 minutes to the routed chip, 2 h 23 min in the ECO stage, 21 minutes for the last stage and the views, 46 minutes in sign-off and 24 minutes for the own checks with their bad inputs, on eight threads.
@@ -101,7 +101,7 @@ Sign-off r31, the release run, judged release 1.0 (SIGNOFF OPEN, only the pendin
 - Only the raw banks' BIST stages and their capture read registers are fenced beside their pins (60.5 um at most, r29); the strip banks' stages stand up to 283.5 um from their pins (`filt_bank0`). Fencing all eight (r28a) congested global route over both SRAM strips; the strip banks' reads have not limited timing since the BIST stage went in.
 - The estimates at global route match the extraction at the median within 5% (review case F1) but not path by path (p10 to p90 0.96 to 1.14 on r21); r29 passed the global-route gate at -0.049 ns.
 - The kit's own standard-cell view (revision 0.1.4) is slower than the flow platform's copy (0.1.3), which the flow and sign-off read: on r31's final database with sign-off's parasitics setup reads -0.039 ns at the slow corner (2 endpoints in `gen_lane[0]`, -0.045 ns in all) against +0.202 ns (`mbist`) and +0.275 ns (`func`), and hold stays met (+0.006 ns at the fast corner) ([kit view of r31](runs/r31_release/kit_view/kit_view.txt), as on r30); r29 read -0.090 ns (6 endpoints) there. The chip is signed off on the platform's view, as the flow and sign-off read it.
-- The `mbist` SDC leaves out the setup of the bus into its input registers and of the output and gate pads, which the held dig pipeline reset keeps still; the reset's hold is proved (`formal/mbist_hold.sby`), but that those registers take their reset from it is read from the RTL, not proved.
+- The `mbist` SDC leaves out the setup of the bus into its input registers and of the output and gate pads, which the held dig pipeline reset keeps still; the reset's hold is proved (`formal/mbist_hold.sby`), and that those registers are flip-flops that this reset holds cleared is checked on the placed and the final netlist, given the proof (`scripts/check_mbist_held.tcl`: 16 bus input registers and 18 registers behind the ports on r33's final database, r34), structurally and not by a proof over the whole chip.
 - At 10 kHz the core finishes each shot about 2,600 core cycles before the next window is complete, so the matched filter of the next shot never runs during a fit, and the peak-load window's average includes that idle time (verification notes, section Peak-load window).
 - The BIST register stage adds up to 436 BIST inputs driven from short wires, which need hold repair at the macros; one of its mutants (a BIST address bit inverted at a macro pin) survives, since the BIST writes every address before reading it through the same pins. The other survivors (the gate timer's late flag at the exact cycle of a delay's arrival, the primed flag's reset value) cannot be seen at any pin (verification notes, section Mutants).
 - The four-state check's `mbist` run on the final netlist ended with `mbist_fail` at 1 up to release 1.0 (r11, r25s, r29, r30, r31; 0 on r16 and r19), while sign-off's gate-level BIST passed: the kit's flop models switch `Q` with no delay, so at five macros the SRAM model sampled a BIST enable that its register stage had already changed on the same clock edge (verification notes, section Four-state check on the final netlist). The netlist run now gives the flip-flop and latch models' `Q` a delay of 50 ps in a run-time copy and fails unless the BIST ends with `mbist_done` high and `mbist_fail` low; on r32's clock-tree netlist it passes with `mbist_fail` at 0, and fails on `mbist_fail` at 1 without the delay (run record r32). On r33's final netlist, which is r31's byte for byte, it passes with `mbist_fail` at 0 and fails without the delay (run record r33); the release's own checks (r31) ran the earlier check.
