@@ -14,11 +14,11 @@ Its release run, r31, was one `make signoff SIGNOFF_ARGS="-j 8 --record"` on eig
 **Sign-off r31 is SIGNOFF OPEN with no item open but the pending `tool:` row**: 27 checks passed, among them setup, hold, slew, capacitance and fanout in every mode and corner, DRC with density, LVS, antenna, parasitics, clocks, IR drop, power, equivalence, the gate-level bench and BIST; `routing` is open only on its `top_layer` item, which counts the 49 signal ports' TopMetal2 pins on their bond pads as nets above Metal5, a fault of the tool for a pad-ring chip, tried again with signoff 1.6d on r31, on r32's global-route database, with no signal wire in it, and on r34's final database, with the same 49 (`signoff/pending`; `scripts/check_signal_layers.py` stands in and passes on r31 and r34).
 Only SIGNOFF PASS is signed off, so the chip is not signed off by the command's verdict.
 Every own check passed in r31's command, the fill-coupling measurement among them (it bounds the fill's coupling on the critical nets at 26.53% of one net's capacitance), and every bad input failed as it must.
-The figures below are r31's, at `effc42a`, unless a row says otherwise; the commits after `effc42a` change only records, documents, the pending row's reason, the four-state check (`b5f5c41`), which is no part of the flow, the ECO stage's round reports (`d5330ff`), which leave its database byte for byte as it was (r33), and two own checks (`a7a1b0a`: the view check's corners' order and the rebuffer chain count), which r34 ran on r33's databases.
+The figures below are r31's, at `effc42a`, unless a row says otherwise; the commits after `effc42a` change only records, documents, the pending row's reason, the four-state check (`b5f5c41`), which is no part of the flow, the ECO stage's round reports (`d5330ff`), which leave its database byte for byte as it was (r33), and three own checks (`a7a1b0a`: the view check's corners' order and the rebuffer chain count; `5861b89`: the registers that the `mbist` SDC leaves untimed held in reset), which r34 ran on r33's databases.
 r31's databases from synthesis to the routed chip are byte for byte those that r29 built from an empty build folder at `0e26efb` under the same stage keys, and its ECO, sign-off and own-check figures equal r30's, which ran the ECO and the rest on r29's routed chip (run records r29, r30, r31).
 r32 rebuilt release 1.0 on a machine that replaced r31's, from a clean clone of `8a77c39` (the flow and RTL of `effc42a`) with an empty build folder, in one `make signoff`: its databases to the routed chip are again byte for byte r29's and r31's (3_6 to 5_3; `5_1_grt.odb` aside, whose routed result is equal), and its ECO lines were r31's as far as it went, but the run was cut off in the ECO stage's second round, so r32 has no final database, no sign-off verdict and no figure in the table below ([run record r32](runs/r32_rebuild.rst)).
 r33 then ran the ECO stage as changed at `d5330ff`, which writes each round's endpoints and keeps each round's database, and the stages after it on r32's routed chip: its ECO database and final netlist are r31's byte for byte, its round reports locate round 1's misses (one SRAM hold check at -0.140 ns, and ten drivers over the fanout limit of 8 only by the antenna diodes of the round's own antenna repair), and the four-state check as changed after the release passed on that final netlist with `mbist_fail` at 0; its sign-off was stopped after its `ir` check when the machine ended every run ([run record r33](runs/r33_eco_rounds.rst)).
-r34 then ran sign-off and the own checks again on r33's databases, in the same build folder (sign-off at `c916f5d`, own checks at `a7a1b0a`): SIGNOFF OPEN with 27 checks passed and only the pending `tool:` row open, the same 49 ports on a final database, every figure r31's, every own check passed and every bad input failed, with the view check's new corners' order (24 clock-to-output arcs fall from slow to typical to fast) and the new rebuffer chain count ([run record r34](runs/r34_signoff.rst)).
+r34 then ran sign-off and the own checks again on r33's databases, in the same build folder (sign-off at `c916f5d`, own checks at `a7a1b0a`): SIGNOFF OPEN with 27 checks passed and only the pending `tool:` row open, the same 49 ports on a final database, every figure r31's, every own check passed and every bad input failed, with the view check's new corners' order (24 clock-to-output arcs fall from slow to typical to fast) and the new rebuffer chain count, and the held-register check of `5861b89` passed on the same final and placed databases ([run record r34](runs/r34_signoff.rst)).
 
 **RTL freeze** was declared at the RTL of commit `a20ea96` (first full sign-off run, r11).
 Three changes after freeze, each for a miss of a layout run, are in the RTL now, none of them moving a cycle but the second: the fit control's decodes come from flops, one kept copy per consumer (`fe3af78`, for r19's worst path); each SRAM wrapper has a register stage for the BIST request, write data and returned word beside its macro, with `mbist_done` one cycle later (`03fb022`, for r19's slew misses on the BIST bus); and the solver's accumulate destination, multiplier issue and two loads are decoded a cycle early and registered (merged at `bc9ac3b`, for r22's solver misses).
