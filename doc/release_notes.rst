@@ -21,6 +21,7 @@ Verdict
 The item counts the 49 signal ports' TopMetal2 pins, which lie on their bond pads, as nets routed above Metal5; that is a fault of the tool for a chip with a pad ring, still so with signoff 1.6d on r31.
 ``make check-signal-layers`` stands in for it: the routed chip has no signal wire above Metal5 (passed on r31).
 Only SIGNOFF PASS is signed off, so release 1.0 is not signed off by the command's verdict; every other check of the command passed on it.
+r31 ran under an earlier copy of the locked limits; those now in force plan 32,000 cells and allow 48,000, so the ``size`` check fails on release 1.0's 86,765 cells, a missed target listed in the pending rows.
 Every own check passed in the same command on the same layout: clock insertion and skew on sign-off's slow-corner wires, electromigration, utilization, signal layers, scan chains and their shift on the final netlist, the four-state check, scan enables, views read back, the peak-load window, the power report, supply links, fill and its coupling on the critical nets, split nets; and every own check's bad input failed as it must.
 
 Figures of r31
@@ -75,8 +76,8 @@ Figures of r31
      - at most 7,296,000 um2
      - 7,295,401 um2 (2,701 um square)
    * - cells
-     - about 32,000
-     - 86,765 at synthesis, buffers and ties aside; 60.57% utilization
+     - about 32,000 (sign-off allows 48,000)
+     - missed: 86,765 at synthesis, buffers and ties aside; 60.57% utilization
 
 The supply pads' currents, the interface timing at the pins at each corner, the scan chains and the BIST time are in the integration notes; the pad table is generated from r31's final database; the timing with the kit's newer cell view (revision 0.1.4) is in the verification notes and r31's record.
 
@@ -92,7 +93,7 @@ Known weaknesses and open items
 ===============================
 
 The project overview's section Open lists each with its figure and run.
-In short: the ``tool:`` row above; the kit's 0.1.4 cell view reads setup -0.039 ns at the slow corner on two endpoints, where sign-off's 0.1.3 view reads +0.202 ns; the chip is about 2.6 times the requirements' 32,000 cells; the hold repair under the flow's SDC pads ``u_spi.request_address[5]`` with three delay cells, r31's worst ``func`` path; the ECO stage does not locate its rounds' misses; the four-state check's ``mbist_fail`` on the final netlist is a fault of its zero-delay simulation and no result; three mutants that cannot be seen at any pin survive; and the lane latency leaves no room for another stage.
+In short: the ``tool:`` row above; the kit's 0.1.4 cell view reads setup -0.039 ns at the slow corner on two endpoints, where sign-off's 0.1.3 view reads +0.202 ns; the chip is about 2.6 times the requirements' 32,000 cells, so the size target is missed; the hold repair under the flow's SDC pads ``u_spi.request_address[5]`` with three delay cells, r31's worst ``func`` path; the ECO stage does not locate its rounds' misses; the four-state check's ``mbist_fail`` on the final netlist is a fault of its zero-delay simulation and no result; three mutants that cannot be seen at any pin survive; and the lane latency leaves no room for another stage.
 
 Rebuilding
 ==========

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 32,000 cells planned; the ceiling is twice that
-cells = 64000
+# about 32,000 cell instances (requirements)
+cells = 32000
 
 [limits]
 # 2% at 1.25 times the peak-load power is 1.6% at the workload's own power

@@ -13,6 +13,7 @@ Its release run, r31, was one `make signoff SIGNOFF_ARGS="-j 8 --record"` on eig
 
 **Sign-off r31 is SIGNOFF OPEN with no item open but the pending `tool:` row**: 27 checks passed, among them setup, hold, slew, capacitance and fanout in every mode and corner, DRC with density, LVS, antenna, parasitics, clocks, IR drop, power, equivalence, the gate-level bench and BIST; `routing` is open only on its `top_layer` item, which counts the 49 signal ports' TopMetal2 pins on their bond pads as nets above Metal5, a fault of the tool for a pad-ring chip, tried again with signoff 1.6d on r31, on r32's global-route database, with no signal wire in it, and on r34's final database, with the same 49 (`signoff/pending`; `scripts/check_signal_layers.py` stands in and passes on r31 and r34).
 Only SIGNOFF PASS is signed off, so the chip is not signed off by the command's verdict.
+The locked limits now plan 32,000 cells, so sign-off's `size` check allows 48,000 and fails on the same 86,765 cells, a missed target listed in `signoff/pending` with its cause (specification, section Size and lane count); r31 ran under an earlier copy of the limits that allowed twice as many.
 Every own check passed in r31's command, the fill-coupling measurement among them (it bounds the fill's coupling on the critical nets at 26.53% of one net's capacitance), and every bad input failed as it must.
 The figures below are r31's, at `effc42a`, unless a row says otherwise; the commits after `effc42a` change only records, documents, the pending row's reason, the four-state check (`b5f5c41`), which is no part of the flow, the ECO stage's round reports (`d5330ff`), which leave its database byte for byte as it was (r33), and three own checks (`a7a1b0a`: the view check's corners' order and the rebuffer chain count; `5861b89`: the registers that the `mbist` SDC leaves untimed held in reset), which r34 ran on r33's databases.
 r31's databases from synthesis to the routed chip are byte for byte those that r29 built from an empty build folder at `0e26efb` under the same stage keys, and its ECO, sign-off and own-check figures equal r30's, which ran the ECO and the rest on r29's routed chip (run records r29, r30, r31).
@@ -28,7 +29,7 @@ At freeze, 52% starting utilization (2.041 mm2 of cells and macros at the floorp
 The closure's path, run by run, is in [runs/runs.rst](runs/runs.rst) and the records beside it: r19, the first full pass, missed setup by 1.622 ns; r25s first met setup at sign-off, before its ECO; r29 (one `make signoff` from an empty build folder) met setup and hold at sign-off but failed `electrical` on one unbuffered BIST compare net, `routing` on 18,310 Min_Area markers (its ECO wrote its database after an extraction in the same session, which drops every patch of the router) and `drc` on six M2.b markers; the ECO stage then extracted in a process of its own with its scale reset (each extraction after the first in a session had come out 1/0.88 too high), buffered the drivers that its extracted wires still showed over their limits, and left to sign-off one test-clock hold check that the two-corner session misreads, and r30 passed every one of those checks; r31, the release run from an empty build folder, repeated r29's databases and r30's ECO byte for byte.
 
 Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze); timing closure to sign-off with no open item but the `tool:` row (r30, and r31 from an empty build folder); the power and test analyses, the hand-off views and the integration notes (r31); release 1.0 (`effc42a`, tag `v1.0`, release run r31, [release notes](doc/release_notes.rst)).
-Open: the pending `tool:` row, which only a corrected sign-off command can close; r32 without a sign-off verdict of its own (cut off in its ECO stage; r33 and r34 took its routed chip on to sign-off); and the weaknesses under Open below. The runs table is in [runs/runs.rst](runs/runs.rst).
+Open: the pending `tool:` row, which only a corrected sign-off command can close; the size target, missed (pending row `wfp_chip:size:cells`); r32 without a sign-off verdict of its own (cut off in its ECO stage; r33 and r34 took its routed chip on to sign-off); and the weaknesses under Open below. The runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,7 +48,7 @@ Open: the pending `tool:` row, which only a corrected sign-off command can close
 | antenna | no net over the ratio | none | sign-off r31 |
 | power | | 123.8 mW over the workload's peak-load window (typical corner) | sign-off `power` on r31 |
 | die area | at most 7,296,000 um2 | 7,295,401 um2 (2,701 um square) | floorplan of every run since r08 |
-| cells | about 32,000 | 86,765 cells at synthesis, buffers and ties aside (sign-off's `size`; its `synth_cells` figure, 179,954, counts more), 60.57% utilization; 83,175 at freeze | sign-off r31 and own check; r01, r08, r19 |
+| cells | about 32,000 (sign-off's `size` allows 1.5 times, 48,000) | **missed**: 86,765 cells at synthesis, buffers and ties aside (sign-off's `size`; its `synth_cells` figure, 179,954, counts more), 60.57% utilization; 83,175 at freeze | sign-off r31 and own check; r01, r08, r19 |
 
 ## Building and testing
 
@@ -91,7 +92,7 @@ Tools the project needs, all installed on the build machine: the `signoff` comma
 
 ## Open
 
-Sign-off r31, the release run, judged release 1.0 (SIGNOFF OPEN, only the pending `tool:` row open; [run record r31](runs/r31_release.rst)), and r34 judged the same layout again with the same verdict ([run record r34](runs/r34_signoff.rst)); `signoff/pending` keeps only that row.
+Sign-off r31, the release run, judged release 1.0 (SIGNOFF OPEN, only the pending `tool:` row open under the limits of that run; [run record r31](runs/r31_release.rst)), and r34 judged the same layout again with the same verdict ([run record r34](runs/r34_signoff.rst)); `signoff/pending` keeps that row and the missed size target.
 
 - Sign-off's `top_layer` item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so with signoff 1.6d on r31, on r32's global-route database, which holds no signal wire at all (run record r32), and on r34's final database (run record r34); `scripts/check_signal_layers.py` (`make check-signal-layers`) stands in and passes on r31 and r34.
 - The fill-coupling measurement chooses its paths on the slow corner's wires as sign-off scales them and, inside r31's command, bounds the fill's coupling on the 50 longest nets of the 54 paths within 0.5 ns of failing at 293.1 fF, at most 26.53% of one net's capacitance (`net35532`); that bound is a measurement, not a limit of the specification. The extraction itself does not see the fill, and Metal2 and GatPoly fill lie within 1.5 points of their minimum densities (r19 fill).
@@ -106,4 +107,4 @@ Sign-off r31, the release run, judged release 1.0 (SIGNOFF OPEN, only the pendin
 - The BIST register stage adds up to 436 BIST inputs driven from short wires, which need hold repair at the macros; one of its mutants (a BIST address bit inverted at a macro pin) survives, since the BIST writes every address before reading it through the same pins. The other survivors (the gate timer's late flag at the exact cycle of a delay's arrival, the primed flag's reset value) cannot be seen at any pin (verification notes, section Mutants).
 - The four-state check's `mbist` run on the final netlist ended with `mbist_fail` at 1 up to release 1.0 (r11, r25s, r29, r30, r31; 0 on r16 and r19), while sign-off's gate-level BIST passed: the kit's flop models switch `Q` with no delay, so at five macros the SRAM model sampled a BIST enable that its register stage had already changed on the same clock edge (verification notes, section Four-state check on the final netlist). The netlist run now gives the flip-flop and latch models' `Q` a delay of 50 ps in a run-time copy and fails unless the BIST ends with `mbist_done` high and `mbist_fail` low; on r32's clock-tree netlist it passes with `mbist_fail` at 0, and fails on `mbist_fail` at 1 without the delay (run record r32). On r33's final netlist, which is r31's byte for byte, it passes with `mbist_fail` at 0 and fails without the delay (run record r33); the release's own checks (r31) ran the earlier check.
 - A lane whose two slowest multiplies each take two cycles (a trial branch, not merged) met every check of the bench, but counted from the SRAM read its lane latency is 14 cycles, over the requirements' 12; the current lane is at 12 from the read, so no lane stage can be added.
-- The chip is about 2.6 times the requirements' 32,000 cells (r01, r08); the core is 1,981 um at 52% at the floorplan, against the plan's 1,610 um. The locked `cells = 64000` states twice the requirements' 32,000 cells as the planned size, so the size check's ceiling is 96,000 cells.
+- The chip is about 2.6 times the requirements' 32,000 cells (r01, r08), so the size target is missed: sign-off's `size` check fails on 86,765 cells against its ceiling of 48,000 (pending row `wfp_chip:size:cells`). The core is 1,981 um at 52% at the floorplan, against the plan's 1,610 um.
