@@ -114,6 +114,8 @@ The specification column is the bound that the mode SDC sets from the port timin
 The figures include the SDC's 5% derates and its clock uncertainty, so they are those that sign-off judges.
 ``make interface-timing`` regenerates both tables of this note from the final database and the views of the flow variant, and ``DOC_RUN`` gives the run that they name.
 
+``laser_fire`` is asynchronous and needs no timing to a clock, but a pulse must stay high for at least 11.2 ns and low for at least 13.5 ns between pulses at the pin (interface specification, section Fire and gate).
+
 .. begin func timing, written by scripts/interface_timing.py
 
 Run r31: the final database with each corner's SPEF from the views and ``wfp_func.sdc``, one corner a session (``make interface-timing``).
@@ -264,7 +266,7 @@ Configuration
 Every setting is a register behind the SPI port (interface specification, sections SPI port and Registers).
 A host normally reads ``ID`` (0x5701) first, writes the acquisition, tracker, background, threshold and fit registers and ``IRQ_ENABLE``, and then sets ``CONTROL.enable``, and ``CONTROL.track`` if the tracker is to place the gates.
 Every register holds its reset value after ``rst_n``.
-``CONTROL.enable``, ``CONTROL.track``, ``GATE_DELAY`` and ``DIG_LATENCY`` reach the dig domain together a few ``dig_clk`` cycles after the write, and a gate that is already scheduled keeps its delay.
+``CONTROL.enable``, ``CONTROL.track``, ``GATE_DELAY`` and ``DIG_LATENCY`` reach the dig domain together a few ``dig_clk`` cycles after a write that changes any of them, and a gate that is already scheduled keeps its delay.
 ``irq`` is a level, high while an enabled ``IRQ_STATUS`` bit is set, and a write of 1 clears a bit.
 
 Test procedure

@@ -38,7 +38,7 @@ Ports
    * - ``laser_fire``
      - in
      - asynchronous
-     - laser fire, rising edge
+     - laser fire, rising edge, at least 11.2 ns high and 13.5 ns low
    * - ``out_clk``
      - out
      -
@@ -104,6 +104,8 @@ Fire and gate
 -------------
 
 A fire is detected at the edge F at which ``laser_fire`` is first sampled high after being sampled low.
+The pin passes a two-flop synchronizer on ``dig_clk``, so a pulse must stay high for at least 11.2 ns, one ``dig_clk`` period plus the setup and hold time of the synchronizer's first flip-flop (1.2 ns at the slow corner), and low for at least 13.5 ns between pulses, since the input pad delays a falling edge by up to 2.3 ns more than a rising one.
+A shorter pulse or low time may be missed.
 Fires are numbered from 0 after every dig reset (the fire id, 16 bits, wrapping).
 With gating enabled (``CONTROL.enable``), the gate of fire *j* with delay ``D`` rises at edge ``G = F + 4 + D``: ``dig_gate`` is launched high by edge G and low by edge G + 8.
 
@@ -111,12 +113,12 @@ The delay of fire *j* is:
 
 * with tracking off (``CONTROL.track`` = 0), ``GATE_DELAY``;
 * with tracking on, the delay that the tracker issued for fire *j* (specification, section Range-gate tracker), if it arrived before edge F.
-  Otherwise the gate is marked late and repeats the delay and placed flag of the last fire that had its own issued delay; after a dig reset or a configuration load, and before any fire has had its own, that is ``GATE_DELAY``, not placed.
+  Otherwise the gate is marked late and repeats the delay and placed flag of the last fire that had its own issued delay, counting a fire whose gate was suppressed but not a fire that found two gates pending; after a dig reset or a configuration load, and before any fire has had its own, that is ``GATE_DELAY``, not placed.
   Repeating the last fire's delay, rather than taking the latest delay to arrive, keeps the choice independent of how fast the core is.
 
 At most two gates are pending.
-A fire that finds two gates pending is not gated.
-A gate pends from its fire's edge F until it rises (edge G > F).
+A fire that finds two gates pending is not gated and is not counted in ``SKIP_COUNT``.
+A gate pends from its fire's edge F until it rises (edge G > F), so a fire detected at edge G no longer finds the gate that rises at G pending.
 The decision is made when the fire is detected: a gate that would rise before, or fewer than 512 cycles after, the rise of the previously scheduled gate is suppressed, because two windows cannot share the bus, so gates always rise in fire order.
 A suppressed gate's fire produces no window and counts in ``SKIP_COUNT``.
 ``CONTROL.enable`` is read when the fire is detected; a gate already scheduled rises even if gating is disabled afterwards.
@@ -126,7 +128,7 @@ Window
 ------
 
 The digitizer answers each gate with one window of 512 words.
-Word *i* (0 to 511) of the window of the gate at edge G is sampled at edge ``G + DIG_LATENCY + i``.
+Word *i* (0 to 511) of the window of the gate at edge G is sampled at edge ``G + DIG_LATENCY + i``, with ``DIG_LATENCY`` as loaded when the gate rises.
 The window goes to the next raw bank in turn if that bank is free at its first word, and is dropped and counted in ``DROP_COUNT`` otherwise.
 Because the banks are taken and released in turn, the next bank is the older one, so a window is dropped only when both banks are full.
 
@@ -190,7 +192,7 @@ Record
      - tracker velocity ``V``
      - 1/16 sample per shot, signed
    * - 14
-     - ``DROP_COUNT`` when the window was captured
+     - ``DROP_COUNT`` at the window's first word
      - windows
    * - 15
      - ``SKIP_COUNT`` when this shot's fire was detected
@@ -262,7 +264,7 @@ RW registers read back what was written; reserved bits read zero.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit 0 record written, bit 1 window dropped, bit 2 gate suppressed, bit 3 track acquired, bit 4 track lost, bit 5 BIST done
+     - bit 0 record written, bit 1 window dropped, bit 2 gate suppressed, bit 3 track acquired (acquire to track), bit 4 track lost (track to search), bit 5 BIST done
    * - 0x04
      - ``IRQ_ENABLE``
      - RW
@@ -382,11 +384,18 @@ RW registers read back what was written; reserved bits read zero.
 ``DROP_COUNT`` and ``SKIP_COUNT`` are counted in the dig domain, cleared only by ``rst_n``, and copied to the registers from the metadata of each shot that the core takes.
 ``SHOT_COUNT`` and ``LAST_GROUND`` belong to the register file and survive a core soft reset; ``STATUS``, ``TRACK_RANGE``, ``BG_MEAN`` and ``BG_NOISE`` show the live core pipeline, so a core soft reset clears them.
 
+``IRQ_STATUS`` bits 1 and 2 are set when the core takes a shot whose ``DROP_COUNT`` or ``SKIP_COUNT`` differs from the register's value, so a drop or a suppression is signalled only when a later window reaches the core.
+A miss in acquire sets no bit.
 ``irq`` is high while any ``IRQ_STATUS`` bit and its enable are both set.
 When a write clears a status bit in the cycle in which its event sets it, the bit stays set.
 
-``CONTROL.enable``, ``CONTROL.track``, ``GATE_DELAY`` and ``DIG_LATENCY`` reach the dig domain together, a few ``dig_clk`` cycles after any of them is written, and the dig side loads them at once.
+``CONTROL.enable``, ``CONTROL.track``, ``GATE_DELAY`` and ``DIG_LATENCY`` reach the dig domain together, a few ``dig_clk`` cycles after a write that changes any of them, and the dig side loads them at once.
+A write that leaves all four as they were starts no load, so it does not reset the late-gate fallback (section Fire and gate).
 A gate already scheduled keeps its delay.
+
+The core reads ``FIRE_PERIOD`` and the tracker, background, threshold, filter and fit settings while it works on a shot.
+A write while a raw bank is full or the back end is busy (``STATUS`` bits 2, 3 and 8) can therefore take effect part-way through that shot, and the results of that shot, and the background averages and tracker state that it leaves, are then free.
+Later shots use the new values.
 
 Resets
 ======

@@ -271,7 +271,8 @@ The integer steps are, with ``bitlen(x)`` the number of bits of ``|x|`` (0 for 0
 6. Quotients: if ``det ≤ 0`` every ``q_i`` is 0.
    Otherwise the determinant's 12-bit mantissa ``dm = scale(det, bitlen(det) − 12)`` gives the reciprocal ``R = floor(2^23 / dm)`` (2,048 to 4,096).
    With ``N_i = C_i0·v_0 + C_i1·v_1 + C_i2·v_2`` (``C_ij = C_ji``), ``q_i`` is 0 for ``N_i = 0`` and otherwise ``sign(N_i)·min(scale(nm_i·R, bitlen(det) + 8 − bitlen(N_i)), 2^23 − 1)``, where ``nm_i = scale(|N_i|, bitlen(N_i) − 12)`` is the 12-bit mantissa of ``|N_i|``.
-   This is ``N_i·2^16 / det`` to 12 bits: a 13-step division of 12-bit numbers and three 12-bit products, in place of a 36-bit division for each unknown.
+   This is ``N_i·2^15 / det`` to 12 bits: a 13-step division of 12-bit numbers and three 12-bit products, in place of a 36-bit division for each unknown.
+   With the exponents of step 7, which are those of ``N_i·2^16 / det``, each step is half the damped Gauss-Newton step.
 7. Steps: ``e_0 = kb − k_0 − 9``, ``e_1 = kb − k_1 + ea − 18``, ``e_2 = kb − k_2 + ea − 12``; ``step_i = sat32(scale(q_i, −e_i))``, that is ``q_i << e_i`` for ``e_i ≥ 0`` and ``q_i >>> −e_i`` otherwise.
 8. Clamps: ``dA = clamp(step_0, −(A >> 1), A >> 1)``, ``dmu = clamp(step_1, −128, 128)``, ``dw = clamp(step_2, −512, 512)``.
 9. New parameters: ``A' = clamp(A + dA, 1, 32767)``, ``mu' = clamp(mu + dmu, 0, 61439)``, ``s' = clamp(s − ((s·dw) >>> 12), 64, 4096)``.
@@ -397,7 +398,8 @@ A shot whose gate delay was ``D`` (digitizer cycles after its fire) and whose gr
 States
 ------
 
-The state after a core reset is search, with ``R = V = 0``, hold and miss counts 0, and ``D_last = GATE_DELAY``.
+The state after a core reset is search, with ``R = V = 0`` and hold and miss counts 0.
+Until the tracker issues its first delay after the reset, ``D_last`` is ``GATE_DELAY`` as it stands then.
 For a shot with fire id *j*, let ``steps = clamp((j − j_last) mod 2^16, 1, 3)`` (1 for the first shot after reset), and ``Rp = R + steps·V`` (wrapped).
 A hit is a shot with a ground; in acquire and track a hit must also satisfy ``|wrap(z − Rp)| ≤ 16·GATE_TOL``, or it counts as a miss.
 A shot whose gate was not placed by the tracker (flag ``placed`` of the interface specification) is ignored in acquire and track: the state does not change, only the next delay is issued.
@@ -431,6 +433,8 @@ After every shot with fire id *j* the tracker issues the gate delay for fire *j*
 
 * In search: ``D = (D_last + SEARCH_STEP) mod FIRE_PERIOD``, not placed.
 * In acquire and track: ``D = ((R + 2·V − 16·GROUND_TARGET) >>> 5) mod FIRE_PERIOD``, placed.
+
+Both results lie in ``[0, FIRE_PERIOD)``, also where the value before the modulo is negative.
 
 ``D_last`` becomes the issued ``D``.
 The gate timer's use of issued delays, the fallback for a fire without one, and the suppression of a gate within 512 cycles of the previous one are given in the interface specification, section Digitizer interface.
