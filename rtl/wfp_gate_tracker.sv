@@ -71,6 +71,7 @@ module wfp_gate_tracker (
   logic        last_fire_valid;
   logic [15:0] last_delay;
   logic        last_delay_valid;
+  logic        return_flag;
 
   // per-shot values
   logic [1:0]  steps;
@@ -85,7 +86,8 @@ module wfp_gate_tracker (
 
   // serial remainder
   logic        remainder_busy;
-  logic        remainder_signed;
+  logic        sign_step;
+  logic        dividend_signed;
   logic [4:0]  remainder_count;
   logic [21:0] dividend;
   logic        dividend_negative;
@@ -96,6 +98,7 @@ module wfp_gate_tracker (
   logic [19:0] remainder_result;
   logic        remainder_start;
   logic [21:0] remainder_input;
+  logic        remainder_input_signed;
   logic [19:0] remainder_modulus;
 
   logic [19:0] range_modulus;
@@ -120,8 +123,14 @@ module wfp_gate_tracker (
   logic [15:0] filtered_velocity;
   logic [21:0] place_sum;
   logic [21:0] place_input;
-  logic [21:0] search_input;
+  logic [15:0] search_start;
+  logic [16:0] ascend_delay;
+  logic [17:0] return_delay;
+  logic        ascend;
+  logic        hop;
+  logic [21:0] search_operand;
   logic [21:0] place_operand;
+  logic        return_hop;
   logic [15:0] issued;
 
   assign range_modulus = {cfg_fire_period, 5'd0};
@@ -147,13 +156,15 @@ module wfp_gate_tracker (
   assign predict_input = {2'd0, range_q4} + {{4{velocity_steps[17]}}, velocity_steps};
 
   // serial remainder of the magnitude, one bit a cycle after a cycle that takes the sign
+  // The measurement is unsigned and can pass 2^21, so its sign step leaves it as it is.
   assign remainder_trial = {remainder, dividend[21]};
   assign remainder_less = remainder_trial - {1'b0, modulus};
 
   always_ff @(posedge core_clk or negedge core_pipe_rst_n) begin
     if (!core_pipe_rst_n) begin
       remainder_busy <= 1'b0;
-      remainder_signed <= 1'b0;
+      sign_step <= 1'b0;
+      dividend_signed <= 1'b0;
       remainder_count <= 5'd0;
       dividend <= 22'd0;
       dividend_negative <= 1'b0;
@@ -161,15 +172,16 @@ module wfp_gate_tracker (
       remainder <= 20'd0;
     end else if (remainder_start) begin
       remainder_busy <= 1'b1;
-      remainder_signed <= 1'b1;
+      sign_step <= 1'b1;
+      dividend_signed <= remainder_input_signed;
       remainder_count <= 5'd21;
       dividend <= remainder_input;
       modulus <= remainder_modulus;
       remainder <= 20'd0;
-    end else if (remainder_signed) begin
-      remainder_signed <= 1'b0;
-      dividend <= dividend[21] ? -dividend : dividend;
-      dividend_negative <= dividend[21];
+    end else if (sign_step) begin
+      sign_step <= 1'b0;
+      dividend <= dividend_signed && dividend[21] ? -dividend : dividend;
+      dividend_negative <= dividend_signed && dividend[21];
     end else if (remainder_busy) begin
       dividend <= {dividend[20:0], 1'b0};
       remainder <= remainder_less[20] ? remainder_trial[19:0] : remainder_less[19:0];
@@ -220,16 +232,51 @@ module wfp_gate_tracker (
   // next gate delay
   assign place_sum = {2'd0, range_q4} + {{5{velocity[15]}}, velocity, 1'b0} - {8'd0, cfg_ground_target, 4'd0};
   assign place_input = {{5{place_sum[21]}}, place_sum[21:5]};
-  assign search_input = {6'd0, last_delay_valid ? last_delay : cfg_gate_delay} + {6'd0, cfg_search_step};
+
+  // search candidates
+  // A return hop goes back FIRE_PERIOD - 544 cycles, which keeps its gate at least 512 cycles after
+  // the previous one even when a fire interval comes 32 cycles short.
+  assign search_start = last_delay_valid ? last_delay : cfg_gate_delay;
+
+  always_ff @(posedge core_clk or negedge core_pipe_rst_n) begin
+    if (!core_pipe_rst_n) begin
+      ascend_delay <= 17'd0;
+      return_delay <= 18'd0;
+    end else begin
+      ascend_delay <= {1'b0, search_start} + {1'b0, cfg_search_step};
+      return_delay <= {2'd0, search_start} + 18'd544 - {3'd0, cfg_fire_period};
+    end
+  end
+
+  assign ascend = !return_flag && ascend_delay < {2'd0, cfg_fire_period};
+  assign hop = cfg_fire_period > 15'd544 && !return_delay[17] && return_delay != 18'd0;
+
+  always_comb begin
+    search_operand = 22'd0;
+    if (ascend) begin
+      search_operand = {5'd0, ascend_delay};
+    end else if (hop) begin
+      search_operand = {5'd0, return_delay[16:0]};
+    end
+  end
 
   // remainder operands, registered ahead of the step that starts the remainder
   always_ff @(posedge core_clk or negedge core_pipe_rst_n) begin
     if (!core_pipe_rst_n) begin
       predict_operand <= 22'd0;
-      place_operand <= 22'd0;
     end else begin
       predict_operand <= predict_input;
-      place_operand <= state == SEARCH ? search_input : place_input;
+    end
+  end
+
+  // next gate operand and search decision
+  always_ff @(posedge core_clk or negedge core_pipe_rst_n) begin
+    if (!core_pipe_rst_n) begin
+      place_operand <= 22'd0;
+      return_hop <= 1'b0;
+    end else if (step == PLACE) begin
+      place_operand <= state == SEARCH ? search_operand : place_input;
+      return_hop <= state == SEARCH && !ascend && hop;
     end
   end
 
@@ -240,20 +287,23 @@ module wfp_gate_tracker (
       remainder_start <= 1'b0;
     end else begin
       remainder_start <= ((step == IDLE) && res_valid && (state == SEARCH || res_placed))
-                         || ((step == MEASURE) && remainder_busy && !remainder_signed && remainder_count == 5'd0)
+                         || ((step == MEASURE) && remainder_busy && !sign_step && remainder_count == 5'd0)
                          || (step == PLACE);
     end
   end
 
   always_comb begin
     remainder_input = measure_input;
+    remainder_input_signed = 1'b0;
     remainder_modulus = range_modulus;
     case (step)
       MEASURE: begin
         remainder_input = predict_operand;
+        remainder_input_signed = 1'b1;
       end
       START: begin
         remainder_input = place_operand;
+        remainder_input_signed = 1'b1;
         remainder_modulus = {5'd0, cfg_fire_period};
       end
       default: begin
@@ -441,10 +491,12 @@ module wfp_gate_tracker (
     if (!core_pipe_rst_n) begin
       last_delay <= 16'd0;
       last_delay_valid <= 1'b0;
+      return_flag <= 1'b0;
       trk_next_delay <= 16'd0;
     end else if (step == ISSUE && !remainder_busy) begin
       last_delay <= issued;
       last_delay_valid <= 1'b1;
+      return_flag <= return_hop;
       trk_next_delay <= issued;
     end
   end
