@@ -15,6 +15,8 @@ module wfp_gate_timer (
   input  logic [15:0] next_fire_id,
   input  logic [15:0] next_delay,
   input  logic        next_placed,
+  input  logic        next_bank,
+  input  logic [1:0]  raw_written,
 
   output logic        dig_gate_out,
   output logic        window_open,
@@ -56,8 +58,11 @@ module wfp_gate_timer (
   logic        fire_own;
   logic        fire_suppress;
 
+  logic        toggle_valid;
+  logic        toggle_valid_previous;
   logic        cfg_toggle_sync;
   logic        cfg_toggle_previous;
+  logic        cfg_start;
   logic        cfg_load;
   logic        next_toggle_sync;
   logic        next_toggle_previous;
@@ -95,18 +100,19 @@ module wfp_gate_timer (
   logic        slot_a_rises;
   logic [16:0] scheduled_remaining;
 
-  // fire detection
+  // The pin is sampled from the dig reset's release on and through a dig soft reset, so that a
+  // pulse already high when the pipeline leaves reset shows no rising edge.
   wfp_sync #(
     .WIDTH(1)
   ) u_fire_sync (
     .clk     (dig_clk),
-    .rst_n   (dig_pipe_rst_n),
+    .rst_n   (dig_rst_n),
     .data_in (laser_fire),
     .data_out(fire_level)
   );
 
-  always_ff @(posedge dig_clk or negedge dig_pipe_rst_n) begin
-    if (!dig_pipe_rst_n) begin
+  always_ff @(posedge dig_clk or negedge dig_rst_n) begin
+    if (!dig_rst_n) begin
       fire_previous <= 1'b0;
     end else begin
       fire_previous <= fire_level;
@@ -115,27 +121,33 @@ module wfp_gate_timer (
 
   assign fire_detect = fire_level && !fire_previous;
 
-  // configuration and issued delays arrive as held data
+  // configuration and issued delays arrive as held data, the constant bit marks the output valid
   wfp_sync #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_toggle_sync (
     .clk     (dig_clk),
     .rst_n   (dig_rst_n),
-    .data_in ({next_toggle, cfg_toggle}),
-    .data_out({next_toggle_sync, cfg_toggle_sync})
+    .data_in ({1'b1, next_toggle, cfg_toggle}),
+    .data_out({toggle_valid, next_toggle_sync, cfg_toggle_sync})
   );
 
   always_ff @(posedge dig_clk or negedge dig_rst_n) begin
     if (!dig_rst_n) begin
+      toggle_valid_previous <= 1'b0;
       cfg_toggle_previous <= 1'b0;
       next_toggle_previous <= 1'b0;
     end else begin
+      toggle_valid_previous <= toggle_valid;
       cfg_toggle_previous <= cfg_toggle_sync;
       next_toggle_previous <= next_toggle_sync;
     end
   end
 
-  assign cfg_load = cfg_toggle_sync != cfg_toggle_previous;
+  // Writes made while the dig side waited in reset cross only as the toggle's parity, so the
+  // configuration is also loaded in the first cycle of valid synchronizer output. A later write
+  // toggles again and is loaded on that change.
+  assign cfg_start = toggle_valid && !toggle_valid_previous;
+  assign cfg_load = cfg_start || cfg_toggle_sync != cfg_toggle_previous;
   assign next_load = next_toggle_sync != next_toggle_previous;
 
   always_ff @(posedge dig_clk or negedge dig_rst_n) begin
@@ -152,6 +164,9 @@ module wfp_gate_timer (
     end
   end
 
+  // A delay issued from a window captured before the last dig reset belongs to the old fire
+  // numbering and is loaded as invalid. Its raw bank has not been written since that reset,
+  // because the core issues a shot's delay before it releases the shot's raw bank.
   always_ff @(posedge dig_clk or negedge dig_pipe_rst_n) begin
     if (!dig_pipe_rst_n) begin
       issued_valid <= 1'b0;
@@ -163,7 +178,7 @@ module wfp_gate_timer (
       older_delay <= 16'd0;
       older_placed <= 1'b0;
     end else if (next_load) begin
-      issued_valid <= 1'b1;
+      issued_valid <= raw_written[next_bank];
       issued_fire_id <= next_fire_id;
       issued_delay <= next_delay;
       issued_placed <= next_placed;

@@ -89,6 +89,9 @@ module wfp_regs (
 
   localparam logic [15:0] CHIP_ID = 16'h5701;
 
+  logic        request_valid;
+  logic        request_started;
+  logic        request_start;
   logic        request_sync;
   logic        pending;
   logic        write_strobe;
@@ -104,24 +107,33 @@ module wfp_regs (
   logic [15:0] last_ground;
   logic        config_changed;
 
-  wfp_sync u_request_sync (
+  // the constant bit marks the synchronizer's output valid
+  wfp_sync #(
+    .WIDTH(2)
+  ) u_request_sync (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
-    .data_in (request_toggle),
-    .data_out(request_sync)
+    .data_in ({1'b1, request_toggle}),
+    .data_out({request_valid, request_sync})
   );
 
+  // A request made while the core registers waited in reset is acknowledged unanswered in the
+  // first cycle of valid synchronizer output, so that it is dropped and not taken late.
+  assign request_start = request_valid && !request_started;
+
   // request from the spi domain, address and data held since its toggle
-  assign pending = (request_sync != ack_toggle);
+  assign pending = request_started && (request_sync != ack_toggle);
   assign write_strobe = pending && request_write;
   assign read_strobe = pending && !request_write;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      request_started <= 1'b0;
       ack_toggle <= 1'b0;
       read_data <= 16'd0;
     end else begin
-      if (pending) begin
+      request_started <= request_valid;
+      if (request_start || pending) begin
         ack_toggle <= request_sync;
       end
       if (read_strobe) begin

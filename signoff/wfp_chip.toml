@@ -107,12 +107,13 @@ reason = "read data is held from the request until the acknowledge toggle, which
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_track", "u_regs.cfg_gate_delay", "u_regs.cfg_enable", "u_regs.cfg_dig_latency"]
-reason = "configuration is held while its toggle crosses, and the dig side loads it on the synchronised toggle"
+reason = "configuration is held while its toggle crosses, and the dig side loads it on the synchronised toggle, and once in the first cycle of valid synchroniser output after its reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_gate_tracker.next_placed", "u_gate_tracker.next_fire_id", "u_gate_tracker.next_delay"]
-reason = "the next gate is held from its toggle until the dig side has loaded it on the synchronised toggle"
+from = ["u_gate_tracker.next_placed", "u_gate_tracker.next_fire_id", "u_gate_tracker.next_delay",
+        "u_fit_control.res_raw_bank"]
+reason = "the next gate is held from its toggle until the dig side has loaded it on the synchronised toggle; the raw bank of its shot is held from the shot's take until its hand-over, which comes more than 20 core cycles after the toggle"
 
 [[crossing]]
 scheme = "qualified"
