@@ -11,7 +11,6 @@ module wfp_capture (
   input  logic        window_late,
   input  logic [15:0] window_skip_count,
   input  logic [7:0]  dig_latency,
-  output logic [1:0]  raw_written,
 
   output logic        raw0_a_men,
   output logic        raw0_a_wen,
@@ -250,15 +249,6 @@ module wfp_capture (
       writing <= 1'b0;
     end else if (writing) begin
       write_address <= write_address + 9'd1;
-    end
-  end
-
-  // banks written since the dig pipeline left reset
-  always_ff @(posedge dig_clk or negedge dig_pipe_rst_n) begin
-    if (!dig_pipe_rst_n) begin
-      raw_written <= 2'b00;
-    end else if (window_accept) begin
-      raw_written[fill_bank] <= 1'b1;
     end
   end
 

@@ -94,9 +94,6 @@ module wfp_chip #(
   logic [15:0] window_skip_count;
   logic [7:0]  dig_latency;
 
-  // capture to gate timer
-  logic [1:0]  raw_written;
-
   // tracker to gate timer
   logic        next_toggle;
   logic [15:0] next_fire_id;
@@ -497,8 +494,6 @@ module wfp_chip #(
   );
 
   // range gate timing
-  // res_raw_bank crosses with next_toggle as held data: it holds from the shot's take until its
-  // hand-over to the framer, more than 20 core cycles after the tracker's issue.
   wfp_gate_timer u_gate_timer (
     .dig_clk          (dig_root),
     .dig_rst_n        (dig_rst_n),
@@ -513,8 +508,6 @@ module wfp_chip #(
     .next_fire_id     (next_fire_id),
     .next_delay       (next_delay),
     .next_placed      (next_placed),
-    .next_bank        (res_raw_bank),
-    .raw_written      (raw_written),
     .dig_gate_out     (dig_gate_out),
     .window_open      (window_open),
     .window_fire_id   (window_fire_id),
@@ -538,7 +531,6 @@ module wfp_chip #(
     .window_late          (window_late),
     .window_skip_count    (window_skip_count),
     .dig_latency          (dig_latency),
-    .raw_written          (raw_written),
     .raw0_a_men           (raw0_a_men),
     .raw0_a_wen           (raw0_a_wen),
     .raw0_a_addr          (raw0_a_addr),

@@ -15,8 +15,6 @@ module wfp_gate_timer (
   input  logic [15:0] next_fire_id,
   input  logic [15:0] next_delay,
   input  logic        next_placed,
-  input  logic        next_bank,
-  input  logic [1:0]  raw_written,
 
   output logic        dig_gate_out,
   output logic        window_open,
@@ -164,9 +162,6 @@ module wfp_gate_timer (
     end
   end
 
-  // A delay issued from a window captured before the last dig reset belongs to the old fire
-  // numbering and is loaded as invalid. Its raw bank has not been written since that reset,
-  // because the core issues a shot's delay before it releases the shot's raw bank.
   always_ff @(posedge dig_clk or negedge dig_pipe_rst_n) begin
     if (!dig_pipe_rst_n) begin
       issued_valid <= 1'b0;
@@ -178,7 +173,7 @@ module wfp_gate_timer (
       older_delay <= 16'd0;
       older_placed <= 1'b0;
     end else if (next_load) begin
-      issued_valid <= raw_written[next_bank];
+      issued_valid <= 1'b1;
       issued_fire_id <= next_fire_id;
       issued_delay <= next_delay;
       issued_placed <= next_placed;

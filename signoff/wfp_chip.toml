@@ -111,9 +111,8 @@ reason = "configuration is held while its toggle crosses, and the dig side loads
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_gate_tracker.next_placed", "u_gate_tracker.next_fire_id", "u_gate_tracker.next_delay",
-        "u_fit_control.res_raw_bank"]
-reason = "the next gate is held from its toggle until the dig side has loaded it on the synchronised toggle; the raw bank of its shot is held from the shot's take until its hand-over, which comes more than 20 core cycles after the toggle"
+from = ["u_gate_tracker.next_placed", "u_gate_tracker.next_fire_id", "u_gate_tracker.next_delay"]
+reason = "the next gate is held from its toggle until the dig side has loaded it on the synchronised toggle"
 
 [[crossing]]
 scheme = "qualified"
