@@ -255,7 +255,9 @@ Reset and start-up
 ``rst_n`` asserts asynchronously in every domain, so it needs no running clock while it is low.
 Keep ``spi_cs_n`` high and the mode pins low while it is low.
 After ``rst_n`` rises the core and dig domains leave reset through their own synchronizers, so ``core_clk`` and ``dig_clk`` must run for them to start.
-Until the core synchronizer releases, about three core cycles, SPI writes are dropped and reads return zero.
+Until the core synchronizer releases, about three core cycles, SPI writes are dropped and reads return zero, also where ``core_clk`` starts only after the frame.
+The configuration may be written before ``dig_clk`` runs, since the dig side loads it when it leaves reset.
+Once the dig side has left reset, ``dig_clk`` must keep running: the dig side sees a configuration written while ``dig_clk`` is stopped only after a later write that changes it, or after ``rst_n``.
 The first SPI frame after the release is received whole, because the frame logic is held in reset while ``spi_cs_n`` is high.
 What each reset clears and keeps, the soft resets included, is in the interface specification, section Resets.
 The design sets no order between the VDD and IOVDD supplies, and none was analysed.

@@ -106,7 +106,8 @@ Fire and gate
 A fire is detected at the edge F at which ``laser_fire`` is first sampled high after being sampled low.
 The pin passes a two-flop synchronizer on ``dig_clk``, so a pulse must stay high for at least 11.2 ns, one ``dig_clk`` period plus the setup and hold time of the synchronizer's first flip-flop (1.2 ns at the slow corner), and low for at least 13.5 ns between pulses, since the input pad delays a falling edge by up to 2.3 ns more than a rising one.
 A shorter pulse or low time may be missed.
-Fires are numbered from 0 after every dig reset (the fire id, 16 bits, wrapping).
+The pin is sampled from the third ``dig_clk`` edge after ``rst_n`` rises and through a dig soft reset, and a fire is detected only once the dig side has left reset, so a pulse that is already high when the dig side leaves reset is no fire.
+Fires are numbered from 0 after every dig reset, ``rst_n`` included (the fire id, 16 bits, wrapping).
 With gating enabled (``CONTROL.enable``), the gate of fire *j* with delay ``D`` rises at edge ``G = F + 4 + D``: ``dig_gate`` is launched high by edge G and low by edge G + 8.
 
 The delay of fire *j* is:
@@ -115,6 +116,7 @@ The delay of fire *j* is:
 * with tracking on, the delay that the tracker issued for fire *j* (specification, section Range-gate tracker), if it arrived before edge F.
   Otherwise the gate is marked late and repeats the delay and placed flag of the last fire that had its own issued delay, counting a fire whose gate was suppressed but not a fire that found two gates pending; after a dig reset or a configuration load, and before any fire has had its own, that is ``GATE_DELAY``, not placed.
   Repeating the last fire's delay, rather than taking the latest delay to arrive, keeps the choice independent of how fast the core is.
+  A delay that the tracker issues after a dig reset from a shot captured before it carries a fire id of the earlier numbering, and is taken by a later fire with that id, so the delay and placed flag of such a gate are free.
 
 At most two gates are pending.
 A fire that finds two gates pending is not gated and is not counted in ``SKIP_COUNT``.
@@ -391,6 +393,7 @@ When a write clears a status bit in the cycle in which its event sets it, the bi
 
 ``CONTROL.enable``, ``CONTROL.track``, ``GATE_DELAY`` and ``DIG_LATENCY`` reach the dig domain together, a few ``dig_clk`` cycles after a write that changes any of them, and the dig side loads them at once.
 A write that leaves all four as they were starts no load, so it does not reset the late-gate fallback (section Fire and gate).
+The dig side also loads the four fields when it leaves the reset of ``rst_n``, by the fifth ``dig_clk`` edge after ``rst_n`` rises, so that values written before ``dig_clk`` runs apply from the first fire, and a dig soft reset keeps them.
 A gate already scheduled keeps its delay.
 
 The core reads ``FIRE_PERIOD`` and the tracker, background, threshold, filter and fit settings while it works on a shot.
@@ -419,7 +422,7 @@ Resets
      - holds the dig side in reset
      -
 
-No port accepts a transfer while the logic behind it is in reset: capture ignores the bus, the output port holds ``out_valid`` low, and the SPI port drops writes and returns zero while the core registers are in reset.
+No port accepts a transfer while the logic behind it is in reset: capture ignores the bus, the output port holds ``out_valid`` low, and the SPI port drops writes and returns zero while the core registers are in reset, also for a frame that ends before ``core_clk`` runs after ``rst_n``.
 A soft reset bit must be written back to 0 to release its domain; the first window or record after the release is handled normally.
 
 BIST

@@ -431,12 +431,21 @@ Next gate
 
 After every shot with fire id *j* the tracker issues the gate delay for fire *j* + 2, because the result of a shot is ready only after the next fire.
 
-* In search: ``D = (D_last + SEARCH_STEP) mod FIRE_PERIOD``, not placed.
-* In acquire and track: ``D = ((R + 2·V − 16·GROUND_TARGET) >>> 5) mod FIRE_PERIOD``, placed.
+* In search, not placed, with ``H = FIRE_PERIOD − 544``:
 
-Both results lie in ``[0, FIRE_PERIOD)``, also where the value before the modulo is negative.
+  * ``D = D_last + SEARCH_STEP`` if the return flag is clear and ``D_last + SEARCH_STEP < FIRE_PERIOD``;
+  * otherwise ``D = (D_last − H) mod FIRE_PERIOD`` if ``FIRE_PERIOD > 544`` and ``D_last > H``, and the return flag is set;
+  * otherwise ``D = 0``, and the return flag is cleared.
 
-``D_last`` becomes the issued ``D``.
+* In acquire and track: ``D = ((R + 2·V − 16·GROUND_TARGET) >>> 5) mod FIRE_PERIOD``, placed, and the return flag is cleared.
+
+Every result lies in ``[0, FIRE_PERIOD)``, also where the value before the modulo is negative.
+``D_last`` becomes the issued ``D``, and a core reset clears the return flag.
+
+A search pass ascends from delay 0 by ``SEARCH_STEP`` to ``T``, the last multiple of ``SEARCH_STEP`` below ``FIRE_PERIOD``, and returns to 0 in hops of ``H``: ``ceil(FIRE_PERIOD / SEARCH_STEP) + ceil(T / H) − 1`` shots, with a single hop where ``FIRE_PERIOD`` is 1,088 or more (21 shots at ``FIRE_PERIOD`` 8,960 and 24 at 10,000 with the reset ``SEARCH_STEP`` of 448).
+Each ascending gate rises ``FIRE_PERIOD + SEARCH_STEP`` cycles after the previous one, each hop 544 cycles after it, and the gate at 0 at least 544 cycles after it, so that no gate of a pass is suppressed while the fire interval comes within 32 cycles of ``FIRE_PERIOD``.
+With ``SEARCH_STEP`` at most 480, the window's length of return, the ascending windows then cover every range of the fire interval in one pass, provided that every window of the pass reaches the back end and every delay arrives before its fire.
+Up to ``FIRE_PERIOD`` 544 no hop is made and a gate can be suppressed, so no pass is promised there.
 The gate timer's use of issued delays, the fallback for a fire without one, and the suppression of a gate within 512 cycles of the previous one are given in the interface specification, section Digitizer interface.
 A suppressed gate produces no window and so is never counted as a miss.
 
