@@ -18,7 +18,7 @@ The core's speed enters only through the arrival of issued delays at the dig sid
 Each such decision is taken twice, with the shortest and with the longest plausible core durations (back end 100 to 145 cycles an update, front end 500 to 1,000 cycles, framer 250 to 800 cycles, 0.5 us margin), and a case whose outcome differs between the two is not generated.
 In the overrun case, whose windows are all identical, such outcomes are marked free instead.
 
-``model/test_model.py`` (pytest, about four seconds) checks the model on its own.
+``model/test_model.py`` (pytest, about fifteen seconds, most of them in the search pass) checks the model on its own.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +35,8 @@ In the overrun case, whose windows are all identical, such outcomes are marked f
      - a forced update that clears the blocked count
    * - the tracker follows a ground across the fire-interval wrap
      - ranges without the modulus
+   * - a search pass from delay 0 has no suppressed gate at fire intervals of ``FIRE_PERIOD`` and ``FIRE_PERIOD`` − 32, puts every range of the fire interval in one of its windows and lasts ceil(``FIRE_PERIOD`` / ``SEARCH_STEP``) + ceil(T / H) − 1 shots, for every ``SEARCH_STEP`` from 1 to 480 with every ``FIRE_PERIOD`` from 545 to 2,200 and 53 more up to 32,767
+     - the search step taken modulo ``FIRE_PERIOD``
    * - each shot is filtered with its own transmit pulse at a folded range
      - another shot's pulse
    * - a strong transmit pulse never reaches the peak search
@@ -93,8 +95,8 @@ Each run has a watchdog and ends in ``BENCH PASS`` or ``BENCH FAIL`` with the fi
      - ``SIGMA_INIT`` 256 and ``THR_MIN`` 2 with tracking off; strong components 60 samples apart, so that each pass starts in the last words of the previous pass's window while they are written back; two components on one surface where the later one ends to the left of the earlier (ground by center, not by index); amplitudes from 1 to 32,767 over every exponent, from weak, medium and strong transmit pulses; two strong returns 14 samples apart whose wide seeds saturate the model sum; a transmit peak at sample 61, which clamps the tap start at 56
      - C2, ground rule
    * - ``limits``
-     - a full-scale noise window that holds the threshold at 32,767; a cloud shot during acquire; re-acquisition just below the fire-interval wrap; strong layers from ``SIGMA_INIT`` 64 that drive the model sum and the residual past both limits; a reciprocal of 4096 in the solver; a gate suppressed within 512 cycles
-     - saturation and clamp rules, C4
+     - a full-scale noise window that holds the threshold at 32,767; a cloud shot during acquire; re-acquisition just below the fire-interval wrap; strong layers from ``SIGMA_INIT`` 64 that drive the model sum and the residual past both limits; a reciprocal of 4096 in the solver; a return hop of the search that arrives in acquire and is ignored
+     - saturation and clamp rules
 
 The bench's cases pin down every record bit for C2 (the model sum), since the components that the fit engine reports rest on it.
 The bench sees only the pins, so no run checks that the BIST register stages beside the macros hold still in functional mode (specification, section Memory BIST), and no run can make a macro fail the BIST.

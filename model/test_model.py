@@ -7,8 +7,9 @@ import gen_cases
 from gen_exp_table import exp_table
 from scenes import Pulse, Scene, Surface, range_for_return_sample
 from wfp_model import (
-    EXP, SEARCH, TRACK, BackgroundAverages, Config, CoreModel, GateTracker,
-    ShotMeta, canopy_top, find_peaks, fit, sat16, seed_components, select_seeds,
+    EXP, GATE_SPACING, GATED, RETURN_MARGIN, SEARCH, SUPPRESSED, TRACK,
+    BackgroundAverages, Config, CoreModel, GateTimer, GateTracker, IssuedDelay, ShotMeta,
+    canopy_top, find_peaks, fit, sat16, search_delay, seed_components, select_seeds,
 )
 
 
@@ -194,6 +195,129 @@ def test_tracker_follows_ground_across_wrap():
 
 def test_tracker_check_catches_plain_differences():
     assert not tracks_through_wrap(drifting_ground(UnwrappedTracker))
+
+
+# search pass
+
+RETURN_CYCLES = 480
+SEARCH_STEPS = range(1, RETURN_CYCLES + 1)
+FIRE_PERIODS = list(range(RETURN_MARGIN + 1, 2201)) + sorted(
+    {int(2200 * 1.06 ** k) for k in range(1, 47)} | {4000, 8960, 9408, 9856, 10000, 10304, 32767})
+
+
+def step_modulo(last_delay, returning, fire_period, search_step):
+    """Variant with the earlier rule, the step taken modulo the fire interval."""
+    return (last_delay + search_step) % fire_period, 0
+
+
+def pass_length(fire_period, step):
+    ascending = -(-fire_period // step)
+    last = step * (ascending - 1)
+    return ascending + -(-last // (fire_period - RETURN_MARGIN)) - 1
+
+
+def search_pass(rule, fire_period, step, limit):
+    """Delays from 0 up to the 0 that starts the next pass, or limit + 1 delays."""
+    delays = [0]
+    delay, returning = 0, 0
+    while len(delays) <= limit:
+        delay, returning = rule(delay, returning, fire_period, step)
+        delays.append(delay)
+        if delay == 0 and not returning:
+            break
+    return delays
+
+
+def pass_faults(rule, fire_period, step):
+    length = pass_length(fire_period, step)
+    delays = search_pass(rule, fire_period, step, length)
+    faults = []
+    if delays[-1] != 0:
+        faults.append(f"no return to delay 0 within {length} shots")
+    elif len(delays) != length + 1:
+        faults.append(f"{len(delays) - 1} shots before the next pass, expected {length}")
+
+    # consecutive gates lie the fire interval plus the change of delay apart, and the first gate fewer
+    # than GATE_SPACING cycles after the previous one is suppressed
+    closest = min(later - earlier for earlier, later in zip(delays, delays[1:]))
+    for interval in (fire_period, fire_period - 32):
+        if interval + closest < GATE_SPACING:
+            faults.append(f"a gate suppressed at fire interval {interval}, {interval + closest} cycles after the previous")
+
+    covered = 0
+    for start in sorted(delays[:-1]):
+        if start > covered:
+            break
+        covered = max(covered, start + RETURN_CYCLES)
+    if covered < fire_period:
+        faults.append(f"ranges from {covered} not in any window")
+    return faults
+
+
+def sweep_faults(rule, periods=FIRE_PERIODS, steps=SEARCH_STEPS):
+    faults = {}
+    for fire_period in periods:
+        for step in steps:
+            found = pass_faults(rule, fire_period, step)
+            if found:
+                faults[(fire_period, step)] = found
+    return faults
+
+
+def timer_outcomes(rule, fire_period, step, interval):
+    """One pass through the model's gate timer, each delay issued before its fire."""
+    timer = GateTimer(Config(enable=1, track=1, fire_period=fire_period, search_step=step))
+    delays = search_pass(rule, fire_period, step, pass_length(fire_period, step))
+    outcomes = []
+    for fire_id, delay in enumerate(delays):
+        timer.receive(IssuedDelay(fire_id, delay, 0))
+        outcomes.append(timer.fire(1000 + fire_id * interval).outcome)
+    return outcomes
+
+
+def test_search_pass_covers_the_fire_interval():
+    faults = sweep_faults(search_delay)
+    assert not faults, list(faults.items())[:5]
+
+
+def test_search_pass_check_catches_step_modulo():
+    periods = [545, 1000, 4000, 8960, 10000, 32767]
+    steps = [1, 100, 448, 480]
+    faults = sweep_faults(step_modulo, periods, steps)
+    assert len(faults) == len(periods) * len(steps)
+
+
+def test_search_pass_through_gate_timer():
+    for fire_period, step in ((8960, 448), (10000, 448), (545, 1), (1088, 480), (4000, 448)):
+        for interval in (fire_period, fire_period - 32):
+            assert set(timer_outcomes(search_delay, fire_period, step, interval)) == {GATED}
+    assert SUPPRESSED in timer_outcomes(step_modulo, 8960, 448, 8960)
+
+
+def test_search_pass_at_8960_and_10000():
+    assert search_pass(search_delay, 8960, 448, 30) == list(range(0, 8960, 448)) + [96, 0]
+    assert search_pass(search_delay, 10000, 448, 30) == list(range(0, 10000, 448)) + [400, 0]
+
+
+def test_search_starts_from_gate_delay_as_it_stands():
+    tracker = GateTracker(Config(gate_delay=448))
+    later = Config(gate_delay=1000)
+    assert tracker.issue(0, later).delay == 1448
+    assert tracker.issue(1, later).delay == 1896
+
+
+def test_placed_delay_clears_the_return_flag():
+    config = Config(fire_period=8960, gate_delay=8512)
+    tracker = GateTracker(config)
+    assert tracker.update(0, 8512, 0, None, config).delay == 96
+    assert tracker.returning == 1
+
+    # a hit at return sample 200 goes to acquire, whose placed delays clear the flag
+    assert tracker.update(1, 8512, 0, 200 << 6, config) == IssuedDelay(3, 8372, 1)
+    assert tracker.returning == 0
+
+    # a miss in acquire falls back to search, which ascends from the last placed delay
+    assert tracker.update(3, 8372, 1, None, config) == IssuedDelay(5, 8820, 0)
 
 
 # matched filter

@@ -528,6 +528,19 @@ def sigma_q8(inverse_width):
 
 SEARCH, ACQUIRE, TRACK = 0, 1, 2
 
+# 512 cycles of gate spacing and 32 for a fire interval that comes short
+RETURN_MARGIN = 544
+
+
+def search_delay(last_delay, returning, fire_period, search_step):
+    """Next delay in search and the new return flag: an ascending step, a return hop, or 0."""
+    if not returning and last_delay + search_step < fire_period:
+        return last_delay + search_step, 0
+    hop = fire_period - RETURN_MARGIN
+    if fire_period > RETURN_MARGIN and last_delay > hop:
+        return (last_delay - hop) % fire_period, 1
+    return 0, 0
+
 
 @dataclass(frozen=True)
 class IssuedDelay:
@@ -547,7 +560,8 @@ class GateTracker:
         self.hold = 0
         self.miss = 0
         self.last_fire = None
-        self.last_delay = config.gate_delay
+        self.last_delay = None
+        self.returning = 0
 
     def wrap_range(self, value, config):
         return value % (32 * config.fire_period)
@@ -613,12 +627,15 @@ class GateTracker:
 
     def issue(self, fire_id, config):
         if self.state == SEARCH:
-            delay = (self.last_delay + config.search_step) % config.fire_period
+            # GATE_DELAY as it stands stays the last delay until the first one is issued
+            last = config.gate_delay if self.last_delay is None else self.last_delay
+            delay, self.returning = search_delay(last, self.returning, config.fire_period, config.search_step)
             placed = 0
         else:
             target = self.range_q4 + 2 * self.velocity - 16 * config.ground_target
             delay = (target >> 5) % config.fire_period
             placed = 1
+            self.returning = 0
         self.last_delay = delay
         return IssuedDelay((fire_id + 2) % 65536, delay, placed)
 

@@ -356,7 +356,7 @@ class System:
         tracker = core.tracker
         return (background.mean_q12, background.noise_q12, background.primed, background.blocked,
                 tracker.state, tracker.range_q4, tracker.velocity, tracker.hold, tracker.miss,
-                tracker.last_fire, tracker.last_delay)
+                tracker.last_fire, tracker.last_delay, tracker.returning)
 
     # records in flight at a reset
 
