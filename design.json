@@ -71,6 +71,8 @@
       "+test=mbist",
       "+test=spi",
       "+test=tracker",
+      "+test=gate_delay_max",
+      "+test=search_wrap",
       "+test=background",
       "+test=reset_core",
       "+test=reset_dig",

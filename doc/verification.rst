@@ -73,6 +73,12 @@ Each run has a watchdog and ends in ``BENCH PASS`` or ``BENCH FAIL`` with the fi
    * - ``tracker``
      - search, acquire, track, loss on cloud shots and back; the range drifting across the fire-interval wrap, with a gate suppressed within 512 cycles
      - C4
+   * - ``gate_delay_max``
+     - tracking off with ``GATE_DELAY`` 65,535 at ``FIRE_PERIOD`` 10,000, one shot whose ground is its seed at return sample 500, so that 32·D + (mu >> 2) lies above 2^21 before the modulus; record words 12 (0x2d32) and 11 (0x15a9) and ``TRACK_RANGE``
+     - measurement rule
+   * - ``search_wrap``
+     - ``FIRE_PERIOD`` 8,960, twenty times ``SEARCH_STEP``, and a ground 250 cycles after each fire, which only gates with delays of 0 to about 198 show; the search from ``GATE_DELAY`` 448 ascends to 8,512, returns to 96 without a suppressed gate and finds the ground at the 21st shot, then acquires and tracks it
+     - search rule
    * - ``background``
      - night-to-day noise step: blocked, forced and passed background updates
      - R10, C1

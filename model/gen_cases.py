@@ -1,3 +1,4 @@
+import math
 import random
 import sys
 from dataclasses import dataclass, field
@@ -5,7 +6,7 @@ from pathlib import Path
 
 from scenes import Pulse, Scene, Surface, range_for_return_sample
 from wfp_model import (
-    REGISTER_ADDRESS, RESET_CONFIG, WINDOW_SAMPLES, Config, window_words,
+    REGISTER_ADDRESS, RESET_CONFIG, TRANSMIT_SAMPLES, WINDOW_SAMPLES, Config, window_words,
 )
 from wfp_system import (
     CHIP_RESET, CORE_RESET, DIG_HOLD, DIG_NS, DIG_RESET, INF, Event, System,
@@ -59,6 +60,34 @@ def tracker():
     clouds = frozenset(range(24, 28))
     scene = Scene(seed=23, surfaces=[canopy, ground], background=15.0, noise=1.0, cloud_fires=clouds)
     return Case("tracker", config, scene, regular_fires(40, config.fire_period))
+
+
+def noiseless_window(background, transmit, returns):
+    """Window without noise: a transmit pulse and returns (amplitude, return sample, sigma) over a flat background."""
+    signal = [float(background)] * WINDOW_SAMPLES
+    for k in range(TRANSMIT_SAMPLES):
+        signal[k] += transmit.peak * math.exp(-0.5 * ((k - transmit.position) / transmit.sigma) ** 2)
+    for amplitude, sample, sigma in returns:
+        for m in range(WINDOW_SAMPLES - TRANSMIT_SAMPLES):
+            signal[TRANSMIT_SAMPLES + m] += amplitude * math.exp(-0.5 * ((m - sample) / sigma) ** 2)
+    return [max(0, min(255, int(math.floor(value + 0.5)))) for value in signal]
+
+
+def gate_delay_max():
+    """The largest gate delay with tracking off, whose measurement 32 * D + (mu >> 2) exceeds 2^21 before the
+    modulus; the shot's ground is its seed at return sample 500."""
+    config = Config(enable=1, track=0, fire_period=10000, gate_delay=65535, sweeps=0)
+    window = noiseless_window(10, Pulse(200.0, 20.0, 1.5), [(150.0, 500, 2.0)])
+    return Case("gate_delay_max", config, lambda index, delay: window, [1000])
+
+
+def search_wrap():
+    """A fire period of 20 search steps with the ground 250 cycles after each fire, which only a gate with a
+    delay of 0 to about 198 shows; the search must reach it within one pass and go on to acquire and track."""
+    config = Config(enable=1, track=1, fire_period=8960, gate_delay=448, sweeps=1)
+    ground = Surface(500.0, 50.0, 1.5)
+    scene = Scene(seed=113, surfaces=[ground], background=15.0, noise=1.0)
+    return Case("search_wrap", config, scene, regular_fires(64, config.fire_period))
 
 
 def review():
@@ -245,6 +274,8 @@ def limits():
 RUNS = {
     "workload": workload,
     "tracker": tracker,
+    "gate_delay_max": gate_delay_max,
+    "search_wrap": search_wrap,
     "review": review,
     "background": background,
     "reset_core": reset_core,
