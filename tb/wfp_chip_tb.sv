@@ -25,6 +25,8 @@ module wfp_chip_tb;
   localparam logic [15:0] CORE_RESET = 16'h0004;
   localparam logic [15:0] DIG_RESET = 16'h0008;
 
+  localparam int PULSE_EDGES = 4;
+
   // mbist_done after the core reset's release, whose synchronizer adds two core_clk edges to rst_n
   localparam int BIST_CYCLES = 10251;
 
@@ -62,6 +64,7 @@ module wfp_chip_tb;
   real         deadline_ns = 5.0e6;
   logic [15:0] irq_enable = '0;
   bit          quiet_outputs = 1'b0;
+  bit          dig_clock_held = 1'b0;
 
   // peak-load window, from the case or the plusargs
   int          peak_first = 0;
@@ -128,9 +131,10 @@ module wfp_chip_tb;
     forever #(core_half_ns) core_clk = ~core_clk;
   end
 
-  // dig_clk starts apart from core_clk
+  // dig_clk starts apart from core_clk, or later where the case holds it
   initial begin
     #1.3;
+    wait (!dig_clock_held);
     forever #5.0 dig_clk = ~dig_clk;
   end
 
@@ -218,12 +222,12 @@ module wfp_chip_tb;
     write(address, data);
   endtask
 
-  task automatic fire_at(input longint edge_number);
+  task automatic fire_at(input longint edge_number, input longint length = PULSE_EDGES);
     if (dig_edge - origin >= edge_number)
       error($sformatf("case: the fire at edge %0d is late", edge_number));
     wait_edge(edge_number - 1);
     laser_fire = 1'b1;
-    wait_edge(edge_number + 3);
+    wait_edge(edge_number + length - 1);
     laser_fire = 1'b0;
   endtask
 
@@ -249,6 +253,7 @@ module wfp_chip_tb;
   logic [31:0] record_mask [MAX_RECORDS];
   logic [39:0] final_check [MAX_FINAL];
   logic [63:0] event_word [MAX_EVENTS];
+  longint      pulse_length [MAX_FIRES];
 
   function automatic longint gate_edge_of(input int fire);
     return longint'(fire_time[fire]) + 4 + longint'(fire_gate[fire][15:0]);
@@ -259,6 +264,17 @@ module wfp_chip_tb;
   endfunction
 
   task automatic load_case(input string directory);
+    int handle;
+
+    // $readmemh only warns about a missing file, which would leave an empty case that passes
+    handle = $fopen({directory, "run.hex"}, "r");
+    if (handle == 0) begin
+      $display("ERROR case %s: no run.hex", directory);
+      $display("BENCH FAIL %s: no case", test);
+      $finish;
+    end
+    $fclose(handle);
+
     for (int index = 0; index < 16; index++)
       run_word[index] = '0;
     $readmemh({directory, "run.hex"}, run_word);
@@ -299,7 +315,65 @@ module wfp_chip_tb;
 
   task automatic fire_schedule(input int count);
     for (int fire = 0; fire < count; fire++)
-      fire_at(fire_time[fire]);
+      fire_at(fire_time[fire], pulse_length[fire]);
+  endtask
+
+  // pulses longer than PULSE_EDGES come from events of kind 6
+  task automatic load_pulses(input int fires, input int events);
+    for (int fire = 0; fire < fires; fire++)
+      pulse_length[fire] = PULSE_EDGES;
+    for (int index = 0; index < events; index++)
+      if (event_word[index][63:56] == 6)
+        pulse_length[event_word[index][55:40]] = longint'(event_word[index][31:0]);
+  endtask
+
+  // the case's dig_clk does not run yet, so rst_n is timed on core_clk and given an edge, which resets the
+  // dig side without a dig_clk edge
+  task automatic start_before_dig_clock(input int setup_count, input logic [15:0] start_control);
+    rst_n = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    repeat (24) @(negedge core_clk);
+    rst_n = 1'b1;
+    for (int index = 0; index < setup_count; index++)
+      write(setup_write[index][22:16], setup_write[index][15:0]);
+    write(CONTROL, start_control);
+    for (int index = 0; index < setup_count; index++)
+      expect_read(setup_write[index][22:16], 16'hFFFF, setup_write[index][15:0], "written before dig_clk runs");
+    expect_read(CONTROL, 16'hFFFF, start_control, "written before dig_clk runs");
+  endtask
+
+  // run edges count from the first rising edge of dig_clk
+  task automatic start_dig_clock(input real delay_ns);
+    origin = dig_edge;
+    #(delay_ns);
+    dig_clock_held = 1'b0;
+  endtask
+
+  // soft reset write ending argument[15:0] edges before the pulse rises, release write argument[31:16] after
+  task automatic dig_reset_across(input int fire, input logic [31:0] argument);
+    longint rise_edge;
+    rise_edge = longint'(fire_time[fire]);
+    write_at(CONTROL, control | DIG_RESET, rise_edge - longint'(argument[15:0]));
+    write_at(CONTROL, control & ~DIG_RESET, rise_edge + longint'(argument[31:16]));
+  endtask
+
+  // rst_n low from argument[15:0] edges before the pulse rises to argument[31:16] after, then the start's writes
+  task automatic chip_reset_across(input int fire, input logic [31:0] argument);
+    longint rise_edge;
+    longint release_edge;
+    rise_edge = longint'(fire_time[fire]);
+    release_edge = rise_edge + longint'(argument[31:16]);
+    for (int later = fire + 1; later < run_word[1]; later++)
+      if (longint'(fire_time[later]) < release_edge + 4000)
+        error($sformatf("case: fire %0d comes less than 4,000 edges after the chip reset", later));
+    wait_edge(rise_edge - longint'(argument[15:0]));
+    rst_n = 1'b0;
+    wait_edge(release_edge);
+    rst_n = 1'b1;
+    for (int member = 0; member < run_word[0]; member++)
+      write(setup_write[member][22:16], setup_write[member][15:0]);
+    write(CONTROL, run_word[6][15:0]);
   endtask
 
   // windows completing during a core reset
@@ -390,6 +464,9 @@ module wfp_chip_tb;
           wait_edge(dig_edge - origin + 64);
           reset_applied = 1'b0;
         end
+        6: ;
+        7: dig_reset_across(fire, argument);
+        8: chip_reset_across(fire, argument);
         default: error($sformatf("case: unknown event kind %0d", kind));
       endcase
       index++;
@@ -492,8 +569,13 @@ module wfp_chip_tb;
     receiver.records = run_word[3];
     receiver.check_records = 1'b1;
     receiver.run = test;
+    load_pulses(fires, run_word[5]);
 
-    start_chip(run_word[0], run_word[6][15:0]);
+    dig_clock_held = run_word[10] != 0;
+    if (dig_clock_held)
+      start_before_dig_clock(run_word[0], run_word[6][15:0]);
+    else
+      start_chip(run_word[0], run_word[6][15:0]);
     if (peak_shots > 0) begin
       peak_from_edge = word_edge_of(peak_first, 511);
       peak_to_edge = word_edge_of(peak_first + peak_shots, 511);
@@ -501,6 +583,8 @@ module wfp_chip_tb;
     armed = 1'b1;
     quiet_outputs = 1'b1;
     origin = dig_edge + 64;
+    if (dig_clock_held)
+      start_dig_clock(real'(run_word[10]));
 
     fork
       fire_schedule(fires);
