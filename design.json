@@ -78,7 +78,9 @@
       "+test=overrun",
       "+test=review",
       "+test=fit",
-      "+test=limits"
+      "+test=limits",
+      "+test=late_dig_clock",
+      "+test=fire_at_release"
     ]
   },
   "spec": "doc/plan.rst",

@@ -41,6 +41,8 @@ In the overrun case, whose windows are all identical, such outcomes are marked f
      - a filtered transmit record
    * - every shot of the workload's peak-load window is tracked with six components
      - the window moved over the acquisition
+   * - a ``laser_fire`` pulse high across the release of ``rst_n`` or of a dig soft reset gives no fire, and the next fire after each release is fire 0
+     - a pulse that may fall before the dig side leaves reset, which the model refuses
 
 ``model/gen_cases.py`` writes the testbench's cases into ``tests/cases/<run>/``.
 The windows are Gaussian surface returns on a noisy background with a transmit pulse that differs from shot to shot, drawn from fixed seeds.
@@ -95,6 +97,12 @@ Each run has a watchdog and ends in ``BENCH PASS`` or ``BENCH FAIL`` with the fi
    * - ``limits``
      - a full-scale noise window that holds the threshold at 32,767; a cloud shot during acquire; re-acquisition just below the fire-interval wrap; strong layers from ``SIGMA_INIT`` 64 that drive the model sum and the residual past both limits; a reciprocal of 4096 in the solver; a gate suppressed within 512 cycles
      - saturation and clamp rules, C4
+   * - ``late_dig_clock``
+     - ``dig_clk`` held until 2 us after the start's writes, ``GATE_DELAY`` = 20 and then ``CONTROL`` = 0x0001, two changes of the dig side's fields that read back before ``dig_clk`` starts; the fire 40 cycles after the first ``dig_clk`` edge and the next one are gated at ``F + 4 + 20`` and send their records
+     - configuration load when the dig side leaves reset
+   * - ``fire_at_release``
+     - ``laser_fire`` rising 10 cycles into a ``rst_n`` pulse of 20 cycles and high for 100, with gating off until the start's writes are made again; then rising 60 cycles after a dig soft reset write and high for 600, across the release write 150 cycles after the rise; neither pulse is a fire, and the next fire after each release is fire 0, gated at ``F + 4``
+     - fire detection after a release
 
 The bench's cases pin down every record bit for C2 (the model sum), since the components that the fit engine reports rest on it.
 The bench sees only the pins, so no run checks that the BIST register stages beside the macros hold still in functional mode (specification, section Memory BIST), and no run can make a macro fail the BIST.

@@ -10,6 +10,7 @@ from wfp_model import (
 from wfp_system import (
     CHIP_RESET, CORE_RESET, DIG_HOLD, DIG_NS, DIG_RESET, INF, Event, System,
 )
+from wfp_system import CHIP_RESET_ACROSS, DIG_RESET_ACROSS, PULSE_LENGTH
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -26,6 +27,7 @@ class Case:
     events: list = field(default_factory=list)
     overrun: bool = False
     peak: tuple = None
+    dig_clock_start_ns: int = 0
 
     def window(self, index, delay):
         if callable(self.scene):
@@ -242,6 +244,37 @@ def limits():
     return Case("limits", config, window, fires)
 
 
+def late_dig_clock():
+    """dig_clk starts 2 us after GATE_DELAY = 20 and CONTROL = 0x0001 are written, an even number of changes
+    to the dig side's fields, and the first fire comes 40 cycles after its first edge."""
+    config = Config(enable=1, gate_delay=20)
+    ground = Surface(range_for_return_sample(420, config.gate_delay, config.dig_latency), 55.0, 1.5)
+    canopy = Surface(range_for_return_sample(360, config.gate_delay, config.dig_latency), 25.0, 2.5)
+    scene = Scene(seed=113, surfaces=[canopy, ground], background=17.0, noise=1.0)
+    return Case("late_dig_clock", config, scene, [40, 10040], dig_clock_start_ns=2000)
+
+
+def fire_at_release():
+    """laser_fire high across the release of rst_n and of a dig soft reset: neither pulse is a fire, and the
+    next rise after each release is fire 0."""
+    config = Config(enable=1, track=0, gate_delay=0, sweeps=2)
+    ground = Surface(range_for_return_sample(300, config.gate_delay, config.dig_latency), 50.0, 1.5)
+    canopy = Surface(range_for_return_sample(240, config.gate_delay, config.dig_latency), 22.0, 2.5)
+    scene = Scene(seed=127, surfaces=[canopy, ground], background=21.0, noise=1.2)
+
+    # rst_n falls 10 cycles before fire 2 rises and rises 10 after, with the pulse 100 long and gating off
+    # until the start's writes are made again; the dig soft reset write ends 60 cycles before fire 5 rises
+    # and the release write 150 after, while the pulse lasts 600
+    fires = [1000, 11000, 21000, 26000, 36000, 46000, 48000, 58000]
+    events = [
+        Event(PULSE_LENGTH, 2, 100),
+        Event(CHIP_RESET_ACROSS, 2, (10 << 16) | 10),
+        Event(PULSE_LENGTH, 5, 600),
+        Event(DIG_RESET_ACROSS, 5, (150 << 16) | 60),
+    ]
+    return Case("fire_at_release", config, scene, fires, events)
+
+
 RUNS = {
     "workload": workload,
     "tracker": tracker,
@@ -253,6 +286,8 @@ RUNS = {
     "overrun": overrun,
     "fit": fit,
     "limits": limits,
+    "late_dig_clock": late_dig_clock,
+    "fire_at_release": fire_at_release,
 }
 
 
@@ -351,6 +386,7 @@ def write_case(case, system, directory):
     if case.peak:
         check_peak(case, system)
         run[8], run[9] = case.peak
+    run[10] = case.dig_clock_start_ns
 
     write_lines(directory / "run.hex", run, 8)
     write_lines(directory / "setup.hex", setup, 6)

@@ -314,3 +314,26 @@ def test_peak_window_check_refuses_the_acquisition():
     case.peak = (0, 20)
     with pytest.raises(SystemExit, match="shot 0 of the peak window"):
         gen_cases.check_peak(case, gen_cases.simulate(case))
+
+
+# dig side leaving reset
+
+def test_late_dig_clock_gates_the_first_fire():
+    from wfp_model import GATED
+    system = gen_cases.simulate(gen_cases.late_dig_clock())
+    first = system.fires[0]
+    assert (first.edge, first.outcome, first.fire_id, first.delay) == (40, GATED, 0, 20)
+
+
+def test_pulse_across_a_release_is_no_fire():
+    system = gen_cases.simulate(gen_cases.fire_at_release())
+    assert [entry.fire_id for entry in system.fires] == [0, 1, None, 0, 1, None, 0, 1]
+    assert [record.words[1] for record in system.records] == [0, 1, 0, 1, 0, 1]
+
+
+def test_release_check_refuses_a_pulse_that_may_fall_first():
+    from wfp_system import PULSE_LENGTH, Event, TimingTooClose
+    case = gen_cases.fire_at_release()
+    case.events[2] = Event(PULSE_LENGTH, 5, 160)
+    with pytest.raises(TimingTooClose, match="may fall before the dig side leaves reset"):
+        gen_cases.simulate(case)

@@ -810,7 +810,11 @@ class GateDecision:
 
 
 class GateTimer:
-    """The dig side's gate scheduling, one call per detected fire, in digitizer edges."""
+    """The dig side's gate scheduling, one call per detected fire, in digitizer edges.
+
+    The dig side loads enable, track, GATE_DELAY and DIG_LATENCY when it leaves reset, and a run changes none
+    of them afterwards, so config holds what the timer uses from its first edge, however late dig_clk starts.
+    """
 
     def __init__(self, config):
         self.config = config

@@ -14,6 +14,8 @@ RECORD_MASK_ALL = 0xFFFEFFFF
 DROP_WORD = 14
 
 CORE_RESET, DIG_RESET, CHIP_RESET, DIG_HOLD = 2, 3, 4, 5
+PULSE_LENGTH, DIG_RESET_ACROSS, CHIP_RESET_ACROSS = 6, 7, 8
+PULSE_EDGES = 4
 
 
 @dataclass(frozen=True)
@@ -28,6 +30,7 @@ class TimingBounds:
     framer: tuple = (250, 800)
     poll_edges: tuple = (0, 600)
     margin_ns: float = 500.0
+    reset_edges: tuple = (0, 20)
 
 
 class TimingTooClose(Exception):
@@ -147,6 +150,7 @@ class System:
         self.windows = []
         self.records = []
         self.core_resets = 0
+        self.pulse_end = None
         self.fresh_start(-INF)
 
     def fresh_start(self, start_ns):
@@ -226,7 +230,10 @@ class System:
         entry = FireEntry(index, edge)
         self.fires.append(entry)
         edge_ns = edge * DIG_NS
+        self.reset_across(index, edge, events)
 
+        # only a rise sampled after the release is a fire, so a pulse that is still high when the dig
+        # side leaves reset is none
         if self.dig_blocked is not None:
             low, high = self.dig_blocked
             if edge_ns < low:
@@ -467,6 +474,45 @@ class System:
                 timing.port_end = start + RECORD_WORDS * DIG_NS
                 timeline.port_end = timing.port_end
                 timeline.frame_release[timing.frame] = timing.port_end + timeline.sync()
+
+    # a reset across a laser_fire pulse
+
+    def reset_across(self, index, edge, events):
+        """A dig soft reset or rst_n that is asserted before this fire's pulse rises and released while it is
+        high; the argument gives the edges from the assert to the rise (bits 15:0) and from the rise to the
+        release (bits 31:16), a soft reset's edges being its write's last SPI edge."""
+        kinds = {event.kind: event for event in events}
+        length = kinds[PULSE_LENGTH].argument if PULSE_LENGTH in kinds else PULSE_EDGES
+        if self.pulse_end is not None and self.pulse_end >= edge:
+            raise TimingTooClose(f"fire {index} rises before the pulse of fire {index - 1} has fallen")
+
+        for kind in (DIG_RESET_ACROSS, CHIP_RESET_ACROSS):
+            if kind not in kinds:
+                continue
+            before = kinds[kind].argument & 0xFFFF
+            after = kinds[kind].argument >> 16
+            assert_edge = edge - before
+            release_edge = edge + after
+            # rst_n asserts at once, while a soft reset's assert and either release land within reset_edges
+            earliest, latest = self.bounds.reset_edges
+            assert_latest = 0 if kind == CHIP_RESET_ACROSS else latest
+            if self.pulse_end is not None and self.pulse_end >= assert_edge:
+                raise TimingTooClose(f"fire {index - 1} is high when the reset before fire {index} asserts")
+            if assert_edge + assert_latest >= edge or release_edge + earliest <= edge:
+                raise TimingTooClose(f"fire {index} may rise outside its reset")
+
+            # two synchronizer stages after the dig side leaves reset
+            if edge + length - 1 <= release_edge + latest + 2:
+                raise TimingTooClose(f"fire {index} may fall before the dig side leaves reset")
+
+            if kind == DIG_RESET_ACROSS:
+                self.mark_records(assert_edge * DIG_NS, survives_if_later=True)
+                self.block_dig(assert_edge * DIG_NS, release_edge * DIG_NS, release_edge * DIG_NS)
+                self.reflow_port(assert_edge * DIG_NS)
+            else:
+                self.chip_reset(assert_edge * DIG_NS)
+                self.dig_blocked = (release_edge * DIG_NS, release_edge * DIG_NS)
+        self.pulse_end = edge + length - 1
 
     # chip reset
 
