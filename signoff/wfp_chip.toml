@@ -107,7 +107,7 @@ reason = "read data is held from the request until the acknowledge toggle, which
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_track", "u_regs.cfg_gate_delay", "u_regs.cfg_enable", "u_regs.cfg_dig_latency"]
-reason = "configuration is held while its toggle crosses, and the dig side loads it on the synchronised toggle"
+reason = "configuration is held while its toggle crosses, and the dig side loads it on the synchronised toggle, and once in the first cycle of valid synchroniser output after its reset"
 
 [[crossing]]
 scheme = "qualified"
