@@ -70,19 +70,15 @@
       "+test=workload",
       "+test=mbist",
       "+test=spi",
-      "+test=tracker",
-      "+test=gate_delay_max",
-      "+test=search_wrap",
+      "+test=tracker,search_wrap",
+      "+test=limits,gate_delay_max",
       "+test=background",
       "+test=reset_core",
-      "+test=reset_dig",
-      "+test=reset_chip",
+      "+test=reset_dig,fire_at_release",
+      "+test=reset_chip,late_dig_clock",
       "+test=overrun",
       "+test=review",
-      "+test=fit",
-      "+test=limits",
-      "+test=late_dig_clock",
-      "+test=fire_at_release"
+      "+test=fit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -46,7 +46,7 @@ In the overrun case, whose windows are all identical, such outcomes are marked f
    * - a ``laser_fire`` pulse high across the release of ``rst_n`` or of a dig soft reset gives no fire, and the next fire after each release is fire 0
      - a pulse that may fall before the dig side leaves reset, which the model refuses
 
-``model/gen_cases.py`` writes the testbench's cases into ``tests/cases/<run>/``.
+``model/gen_cases.py`` writes the testbench's cases into ``tests/cases/<case>/``.
 The windows are Gaussian surface returns on a noisy background with a transmit pulse that differs from shot to shot, drawn from fixed seeds.
 Ranges are absolute and folded into the fire interval, and each window is drawn for the gate delay that the model's own tracker gave its fire, so the tracker is tested in closed loop.
 
@@ -54,14 +54,23 @@ Testbench
 =========
 
 ``tb/wfp_chip_tb.sv`` drives the chip's pins only: a digitizer model answers every ``dig_gate`` with the case's window at the interface specification's timing, a laser-fire source follows the case's schedule, an SPI host configures the chip, and a receiver collects every record.
-Every run checks each gate rise at exactly ``F + 4 + D`` and its width, that no gate is missing or extra, every record word against the model (word 16, the shot cycles, is only recorded), at least two idle cycles between records, ``out_data`` zero while idle, and ``spi_miso`` zero outside the data bits.
-Each run has a watchdog and ends in ``BENCH PASS`` or ``BENCH FAIL`` with the first mismatches.
+Every case checks each gate rise at exactly ``F + 4 + D`` and its width, that no gate is missing or extra, every record word against the model (word 16, the shot cycles, is only recorded), at least two idle cycles between records, ``out_data`` zero while idle, and ``spi_miso`` zero outside the data bits.
+Each case has a watchdog and ends with a line that gives its records, gates, SPI frames and errors, after the first mismatches.
+
+A run plays one case or several in turn, named in a comma-separated list (``+test=tracker,search_wrap``).
+Between two cases the bench holds ``rst_n`` low for 200 ns while both clocks run, lets both clocks stop low, and sets its digitizer, receiver, SPI host, counters, edge numbering and watchdog back to their values at the start of a run.
+It then starts both clocks again in the phase that they have at the start of a run, so that each case runs exactly as it does alone.
+A run ends in ``BENCH PASS`` only when every case has passed, and otherwise in ``BENCH FAIL`` with each failing case and its error count.
+This was checked once with a copy of the bench that printed every gate, record and register read with its time from the start of its case: each case gave the same lines, the shot cycles included, alone and within one run of all sixteen cases in another order and from another random start.
+Only the peak-load window's edges differ, because the bench prints them as times of the run, which is what sign-off's power check reads, so ``workload`` runs alone.
+Sign-off's design check allows at most twelve runs, so the cases share the twelve runs below.
+On the RTL of commit ``0a60472`` the longest run (``tracker`` and ``search_wrap``) takes about 5 s of the 12 s that the bench's entry in ``design.json`` allows a run, and all twelve take 14 s together.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - What it checks
+     - What each case checks
      - Review finding or case
    * - ``workload``
      - 10 kHz, six components in every shot, ten sweeps, tracking on, the ground near a 97 us gate delay; prints ``FIGURE shot_cycles`` (the worst word 16) and ``FIGURE dropped_shots``, and the peak-load window below
@@ -72,27 +81,28 @@ Each run has a watchdog and ends in ``BENCH PASS`` or ``BENCH FAIL`` with the fi
    * - ``spi``
      - first frame after ``rst_n``; every register's reset value, read-back, read-only and unused addresses; accesses during both soft resets; frames cut short; RW1C status and ``irq``
      - R6
-   * - ``tracker``
-     - search, acquire, track, loss on cloud shots and back; the range drifting across the fire-interval wrap, with a gate suppressed within 512 cycles
-     - C4
-   * - ``gate_delay_max``
-     - tracking off with ``GATE_DELAY`` 65,535 at ``FIRE_PERIOD`` 10,000, one shot whose ground is its seed at return sample 500, so that 32·D + (mu >> 2) lies above 2^21 before the modulus; record words 12 (0x2d32) and 11 (0x15a9) and ``TRACK_RANGE``
-     - measurement rule
-   * - ``search_wrap``
-     - ``FIRE_PERIOD`` 8,960, twenty times ``SEARCH_STEP``, and a ground 250 cycles after each fire, which only gates with delays of 0 to about 198 show; the search from ``GATE_DELAY`` 448 ascends to 8,512, returns to 96 without a suppressed gate and finds the ground at the 21st shot, then acquires and tracks it
-     - search rule
+   * - ``tracker,search_wrap``
+     - * ``tracker``: search, acquire, track, loss on cloud shots and back; the range drifting across the fire-interval wrap, with a gate suppressed within 512 cycles
+       * ``search_wrap``: ``FIRE_PERIOD`` 8,960, twenty times ``SEARCH_STEP``, and a ground 250 cycles after each fire, which only gates with delays of 0 to about 198 show; the search from ``GATE_DELAY`` 448 ascends to 8,512, returns to 96 without a suppressed gate and finds the ground at the 21st shot, then acquires and tracks it
+     - C4, search rule
+   * - ``limits,gate_delay_max``
+     - * ``limits``: a full-scale noise window that holds the threshold at 32,767; a cloud shot during acquire; re-acquisition just below the fire-interval wrap; strong layers from ``SIGMA_INIT`` 64 that drive the model sum and the residual past both limits; a reciprocal of 4096 in the solver; a return hop of the search that arrives in acquire and is ignored
+       * ``gate_delay_max``: tracking off with ``GATE_DELAY`` 65,535 at ``FIRE_PERIOD`` 10,000, one shot whose ground is its seed at return sample 500, so that 32·D + (mu >> 2) lies above 2^21 before the modulus; record words 12 (0x2d32) and 11 (0x15a9) and ``TRACK_RANGE``
+     - saturation and clamp rules, measurement rule
    * - ``background``
      - night-to-day noise step: blocked, forced and passed background updates
      - R10, C1
    * - ``reset_core``
      - core soft reset in mid-shot, released just before the next window ends, so that a window arrives in the first core cycles after release
      - R8, C3
-   * - ``reset_dig``
-     - dig soft reset in mid-window and mid-record, a fire and window 16 digitizer cycles after release
-     - R8, C3
-   * - ``reset_chip``
-     - ``rst_n`` in mid-traffic, the first SPI frame in the first ``spi_sclk`` period after release
-     - R6
+   * - ``reset_dig,fire_at_release``
+     - * ``reset_dig``: dig soft reset in mid-window and mid-record, a fire and window 16 digitizer cycles after release
+       * ``fire_at_release``: ``laser_fire`` rising 10 cycles into a ``rst_n`` pulse of 20 cycles and high for 100, with gating off until the start's writes are made again; then rising 60 cycles after a dig soft reset write and high for 600, across the release write 150 cycles after the rise; neither pulse is a fire, and the next fire after each release is fire 0, gated at ``F + 4``
+     - R8, C3, fire detection after a release
+   * - ``reset_chip,late_dig_clock``
+     - * ``reset_chip``: ``rst_n`` in mid-traffic, the first SPI frame in the first ``spi_sclk`` period after release
+       * ``late_dig_clock``: ``dig_clk`` held until 2 us after the start's writes, ``GATE_DELAY`` = 20 and then ``CONTROL`` = 0x0001, two changes of the dig side's fields that read back before ``dig_clk`` starts; the fire 40 cycles after the first ``dig_clk`` edge and the next one are gated at ``F + 4 + 20`` and send their records
+     - R6, configuration load when the dig side leaves reset
    * - ``overrun``
      - two pending gates whose windows are both captured, a fire that finds two gates pending, gates within 512 cycles, both raw banks full (window dropped), the output held until both frame banks are full
      - R4, bank handshakes
@@ -102,15 +112,6 @@ Each run has a watchdog and ends in ``BENCH PASS`` or ``BENCH FAIL`` with the fi
    * - ``fit``
      - ``SIGMA_INIT`` 256 and ``THR_MIN`` 2 with tracking off; strong components 60 samples apart, so that each pass starts in the last words of the previous pass's window while they are written back; two components on one surface where the later one ends to the left of the earlier (ground by center, not by index); amplitudes from 1 to 32,767 over every exponent, from weak, medium and strong transmit pulses; two strong returns 14 samples apart whose wide seeds saturate the model sum; a transmit peak at sample 61, which clamps the tap start at 56
      - C2, ground rule
-   * - ``limits``
-     - a full-scale noise window that holds the threshold at 32,767; a cloud shot during acquire; re-acquisition just below the fire-interval wrap; strong layers from ``SIGMA_INIT`` 64 that drive the model sum and the residual past both limits; a reciprocal of 4096 in the solver; a return hop of the search that arrives in acquire and is ignored
-     - saturation and clamp rules
-   * - ``late_dig_clock``
-     - ``dig_clk`` held until 2 us after the start's writes, ``GATE_DELAY`` = 20 and then ``CONTROL`` = 0x0001, two changes of the dig side's fields that read back before ``dig_clk`` starts; the fire 40 cycles after the first ``dig_clk`` edge and the next one are gated at ``F + 4 + 20`` and send their records
-     - configuration load when the dig side leaves reset
-   * - ``fire_at_release``
-     - ``laser_fire`` rising 10 cycles into a ``rst_n`` pulse of 20 cycles and high for 100, with gating off until the start's writes are made again; then rising 60 cycles after a dig soft reset write and high for 600, across the release write 150 cycles after the rise; neither pulse is a fire, and the next fire after each release is fire 0, gated at ``F + 4``
-     - fire detection after a release
 
 The bench's cases pin down every record bit for C2 (the model sum), since the components that the fit engine reports rest on it.
 The bench sees only the pins, so no run checks that the BIST register stages beside the macros hold still in functional mode (specification, section Memory BIST), and no run can make a macro fail the BIST.

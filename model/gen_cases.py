@@ -40,7 +40,7 @@ def regular_fires(count, period, start=1000):
     return [start + k * period for k in range(count)]
 
 
-# runs
+# cases
 
 def workload():
     """Sustained 10 kHz, six components a shot, ten sweeps, ground near a 97 us gate. The peak-load window
@@ -304,7 +304,7 @@ def fire_at_release():
     return Case("fire_at_release", config, scene, fires, events)
 
 
-RUNS = {
+CASES = {
     "workload": workload,
     "tracker": tracker,
     "gate_delay_max": gate_delay_max,
@@ -440,8 +440,8 @@ def summary(case, system):
 
 
 def main(names):
-    for name in names or RUNS:
-        case = RUNS[name]()
+    for name in names or CASES:
+        case = CASES[name]()
         system = simulate(case)
         write_case(case, system, CASES_DIR / name)
         print(summary(case, system))

@@ -53,6 +53,10 @@ module wfp_chip_tb;
 
   // bench state
   string       test = "workload";
+  string       cases [$];
+  string       failures = "";
+  real         case_start_ns = 0.0;
+  bit          clocks_running = 1'b1;
   real         core_half_ns = 8.333 / 2.0;
   longint      dig_edge = 0;
   longint      core_edge = 0;
@@ -123,19 +127,27 @@ module wfp_chip_tb;
     .reset_applied (reset_applied)
   );
 
-  // clocks
+  // clocks, parked low between cases and started again in the phase of the run's start
   initial begin
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
       core_half_ns = period_ns / 2.0;
-    forever #(core_half_ns) core_clk = ~core_clk;
+    forever begin
+      wait (clocks_running);
+      while (clocks_running || core_clk)
+        #(core_half_ns) core_clk = ~core_clk;
+    end
   end
 
   // dig_clk starts apart from core_clk, or later where the case holds it
   initial begin
-    #1.3;
-    wait (!dig_clock_held);
-    forever #5.0 dig_clk = ~dig_clk;
+    forever begin
+      wait (clocks_running);
+      #1.3;
+      wait (!dig_clock_held);
+      while (clocks_running || dig_clk)
+        #5.0 dig_clk = ~dig_clk;
+    end
   end
 
   always @(posedge dig_clk)
@@ -147,10 +159,9 @@ module wfp_chip_tb;
   initial begin
     forever begin
       #10000.0;
-      if ($realtime > deadline_ns) begin
-        $display("ERROR watchdog: run %s still going at %0.0f ns", test, $realtime);
-        $display("BENCH FAIL %s: watchdog", test);
-        $finish;
+      if ($realtime - case_start_ns > deadline_ns) begin
+        $display("ERROR watchdog: run %s still going at %0.0f ns", test, $realtime - case_start_ns);
+        stop_run("watchdog");
       end
     end
   end
@@ -231,17 +242,78 @@ module wfp_chip_tb;
     laser_fire = 1'b0;
   endtask
 
-  task automatic finish_run();
+  // the failing cases so far and this one's reason
+  task automatic stop_run(input string reason);
+    $display("BENCH FAIL %s%s: %s", failures, test, reason);
+    $finish;
+  endtask
+
+  task automatic end_case();
     int total;
     total = errors + spi.errors + digitizer.errors + receiver.errors;
     $display("run %s: %0d records received, %0d gates, %0d SPI frames, %0d errors", test, receiver.received,
              digitizer.gates, spi.frames, total);
-    if (total == 0) begin
+    if (total != 0)
+      failures = {failures, $sformatf("%s: %0d errors; ", test, total)};
+  endtask
+
+  task automatic finish_run();
+    if (failures == "")
       $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %s: %0d errors", test, total);
-    end
+    else
+      $display("BENCH FAIL %s", failures.substr(0, failures.len() - 3));
     $finish;
+  endtask
+
+  // comma-separated case names
+  task automatic split_cases(input string list);
+    int first;
+    first = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        cases.push_back(list.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+  endtask
+
+  // The chip is held in reset while both clocks run out and stop low, and every state of the bench is
+  // set back, so that the next case starts from the state and clock phases of a run's start.
+  task automatic return_to_start();
+    armed = 1'b0;
+    quiet_outputs = 1'b0;
+    reset_applied = 1'b0;
+    rst_n = 1'b0;
+    laser_fire = 1'b0;
+    digitizer.clear();
+    #200.0;
+    clocks_running = 1'b0;
+    dig_clock_held = 1'b0;
+    #100.0;
+
+    mbist_en = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    receiver.clear();
+    spi.clear();
+    dig_edge = 0;
+    core_edge = 0;
+    origin = 64'sd1 << 40;
+    control = '0;
+    errors = 0;
+    deadline_ns = 5.0e6;
+    irq_enable = '0;
+    peak_first = 0;
+    peak_shots = 0;
+    peak_from_edge = 0;
+    peak_to_edge = 0;
+    peak_from_ns = 0.0;
+    peak_to_ns = 0.0;
+    peak_cycles = 0;
+    peak_valid_cycles = 0;
+
+    case_start_ns = $realtime;
+    clocks_running = 1'b1;
   endtask
 
   // case files
@@ -270,8 +342,7 @@ module wfp_chip_tb;
     handle = $fopen({directory, "run.hex"}, "r");
     if (handle == 0) begin
       $display("ERROR case %s: no run.hex", directory);
-      $display("BENCH FAIL %s: no case", test);
-      $finish;
+      stop_run("no case");
     end
     $fclose(handle);
 
@@ -281,8 +352,7 @@ module wfp_chip_tb;
     if (run_word[0] > MAX_SETUP || run_word[1] > MAX_FIRES || run_word[2] > MAX_WINDOWS || run_word[3] > MAX_RECORDS
         || run_word[4] > MAX_FINAL || run_word[5] > MAX_EVENTS) begin
       $display("ERROR case %s: a count in run.hex is over the bench's limit", directory);
-      $display("BENCH FAIL %s: case too large", test);
-      $finish;
+      stop_run("case too large");
     end
     if (run_word[0] > 0)
       $readmemh({directory, "setup.hex"}, setup_write, 0, run_word[0] - 1);
@@ -551,8 +621,7 @@ module wfp_chip_tb;
     if (peak_shots > 0) begin
       if (peak_first + peak_shots >= fires) begin
         $display("ERROR case %s: the peak window ends after the last fire", directory);
-        $display("BENCH FAIL %s: peak window", test);
-        $finish;
+        stop_run("peak window");
       end
     end
     last_fire = fires > 0 ? longint'(fire_time[fires - 1]) : 0;
@@ -614,6 +683,9 @@ module wfp_chip_tb;
     end
     if (receiver.out_clk_edges < end_edge / 2)
       error($sformatf("out_clk toggled only %0d times", receiver.out_clk_edges));
+
+    // a fire or event still waiting would reach into the next case
+    disable fork;
   endtask
 
   // register map
@@ -862,13 +934,22 @@ module wfp_chip_tb;
   endtask
 
   initial begin
-    void'($value$plusargs("test=%s", test));
-    $display("run %s", test);
-    case (test)
-      "spi": run_spi();
-      "mbist": run_mbist();
-      default: run_case();
-    endcase
+    string list;
+    list = test;
+    void'($value$plusargs("test=%s", list));
+    split_cases(list);
+    foreach (cases[index]) begin
+      if (index > 0)
+        return_to_start();
+      test = cases[index];
+      $display("run %s", test);
+      case (test)
+        "spi": run_spi();
+        "mbist": run_mbist();
+        default: run_case();
+      endcase
+      end_case();
+    end
     finish_run();
   end
 

@@ -58,6 +58,20 @@ module wfp_digitizer #(
       fires = index + 1;
   endtask
 
+  // case state
+  task automatic clear();
+    fires = 0;
+    check_gates = 1'b0;
+    latency = 16;
+    errors = 0;
+    gates = 0;
+    window_start.delete();
+    window_index.delete();
+    gate_before = 1'b0;
+    rise_edge = 0;
+    rise_fire = -1;
+  endtask
+
   task automatic error(input string text);
     errors++;
     if (errors <= 20)

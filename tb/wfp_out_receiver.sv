@@ -45,6 +45,25 @@ module wfp_out_receiver #(
   int          gap = 2;
   longint      out_clk_edges = 0;
 
+  task automatic clear();
+    records = 0;
+    check_records = 1'b0;
+    run = "";
+    next_expected = 0;
+    received = 0;
+    cut_records = 0;
+    errors = 0;
+    bad_records = 0;
+    worst_shot_cycles = 0;
+    worst_drop_count = 0;
+    last_fire_id = -1;
+    first_edge = 0;
+    position = 0;
+    in_record = 1'b0;
+    gap = 2;
+    out_clk_edges = 0;
+  endtask
+
   task automatic error(input string text);
     errors++;
     if (errors <= 20)

@@ -16,6 +16,11 @@ module wfp_spi_host (
     spi_mosi = 1'b0;
   end
 
+  task automatic clear();
+    errors = 0;
+    frames = 0;
+  endtask
+
   // one frame, bit 31 first
   // miso is taken 1 ns before each rising edge, which is where the host samples it
   task automatic clock_frame(input logic [31:0] bits, input int length, output logic [31:0] samples);
