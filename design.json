@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=spi",
+      "+test=spi,late_core_clock",
       "+test=tracker,search_wrap",
       "+test=limits,gate_delay_max",
       "+test=background",

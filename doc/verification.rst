@@ -61,10 +61,11 @@ A run plays one case or several in turn, named in a comma-separated list (``+tes
 Between two cases the bench holds ``rst_n`` low for 200 ns while both clocks run, lets both clocks stop low, and sets its digitizer, receiver, SPI host, counters, edge numbering and watchdog back to their values at the start of a run.
 It then starts both clocks again in the phase that they have at the start of a run, so that each case runs exactly as it does alone.
 A run ends in ``BENCH PASS`` only when every case has passed, and otherwise in ``BENCH FAIL`` with each failing case and its error count.
-This was checked once with a copy of the bench that printed every gate, record and register read with its time from the start of its case: each case gave the same lines, the shot cycles included, alone and within one run of all sixteen cases in another order and from another random start.
+This was checked once with a copy of the bench that printed every gate, record and register read with its time from the start of its case: each case gave the same lines, the shot cycles included, alone and within one run of all seventeen cases in another order and from another random start.
 Only the peak-load window's edges differ, because the bench prints them as times of the run, which is what sign-off's power check reads, so ``workload`` runs alone.
 Sign-off's design check allows at most twelve runs, so the cases share the twelve runs below.
-On the RTL of commit ``0a60472`` the longest run (``tracker`` and ``search_wrap``) takes about 5 s of the 12 s that the bench's entry in ``design.json`` allows a run, and all twelve take 14 s together.
+On the RTL of commit ``0a60472`` the longest run (``tracker`` and ``search_wrap``) took 4.3 to 6.1 s, alone and beside three other runs, of the 12 s that the bench's entry in ``design.json`` allows a run, and all twelve take 14 s of processor time together.
+The cases ``gate_delay_max``, ``search_wrap``, ``late_dig_clock``, ``fire_at_release`` and ``late_core_clock`` each fail on the RTL of release 1.0 (commit ``9ed2e5d``), alone and in their runs, and ``limits`` fails there too, first on word 11 (the issued delay) of its fifth record.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +79,10 @@ On the RTL of commit ``0a60472`` the longest run (``tracker`` and ``search_wrap`
    * - ``mbist``
      - ``mbist_en`` high from reset; ``rst_n`` again 4,000 cycles into the run; ``mbist_done`` rises at the 10,253rd ``core_clk`` edge after that ``rst_n``, ``mbist_fail`` stays low, ``MBIST_STATUS`` reads 0x0100; ``out_valid`` and ``dig_gate`` stay low
      - R7, BIST target
-   * - ``spi``
-     - first frame after ``rst_n``; every register's reset value, read-back, read-only and unused addresses; accesses during both soft resets; frames cut short; RW1C status and ``irq``
-     - R6
+   * - ``spi,late_core_clock``
+     - * ``spi``: first frame after ``rst_n``; every register's reset value, read-back, read-only and unused addresses; accesses during both soft resets; frames cut short; RW1C status and ``irq``
+       * ``late_core_clock``: ``core_clk`` stopped from before ``rst_n`` rises, so that the core registers wait in reset through a write of ``GATE_DELAY`` (0x1234), a read of ``ID`` that returns zero and a second write (0x4321), an odd count of frames that leaves the request toggle changed; after ``core_clk`` starts, ``GATE_DELAY`` reads 0, ``ID`` reads 0x5701, and the next write reads back
+     - R6, SPI requests made in reset
    * - ``tracker,search_wrap``
      - * ``tracker``: search, acquire, track, loss on cloud shots and back; the range drifting across the fire-interval wrap, with a gate suppressed within 512 cycles
        * ``search_wrap``: ``FIRE_PERIOD`` 8,960, twenty times ``SEARCH_STEP``, and a ground 250 cycles after each fire, which only gates with delays of 0 to about 198 show; the search from ``GATE_DELAY`` 448 ascends to 8,512, returns to 96 without a suppressed gate and finds the ground at the 21st shot, then acquires and tracks it

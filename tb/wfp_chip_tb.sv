@@ -57,6 +57,7 @@ module wfp_chip_tb;
   string       failures = "";
   real         case_start_ns = 0.0;
   bit          clocks_running = 1'b1;
+  bit          core_clock_held = 1'b0;
   real         core_half_ns = 8.333 / 2.0;
   longint      dig_edge = 0;
   longint      core_edge = 0;
@@ -133,8 +134,8 @@ module wfp_chip_tb;
     if ($value$plusargs("period_ns=%f", period_ns))
       core_half_ns = period_ns / 2.0;
     forever begin
-      wait (clocks_running);
-      while (clocks_running || core_clk)
+      wait (clocks_running && !core_clock_held);
+      while ((clocks_running && !core_clock_held) || core_clk)
         #(core_half_ns) core_clk = ~core_clk;
     end
   end
@@ -289,6 +290,7 @@ module wfp_chip_tb;
     #200.0;
     clocks_running = 1'b0;
     dig_clock_held = 1'b0;
+    core_clock_held = 1'b0;
     #100.0;
 
     mbist_en = 1'b0;
@@ -933,6 +935,35 @@ module wfp_chip_tb;
     end
   endtask
 
+  // core_clk stopped from before rst_n rises, so that the core registers wait in reset through a write, a
+  // read and a write; an odd count of frames, since an even one leaves the request toggle as reset
+  task automatic run_late_core_clock();
+    deadline_ns = 1.0e6;
+    rst_n = 1'b0;
+    repeat (20) @(negedge dig_clk);
+    core_clock_held = 1'b1;
+    #20.0;
+    rst_n = 1'b1;
+    armed = 1'b1;
+    quiet_outputs = 1'b1;
+    origin = dig_edge;
+    write(GATE_DELAY, 16'h1234);
+    expect_read(ID, 16'hFFFF, 16'h0000, "read while core_clk is held after rst_n");
+    write(GATE_DELAY, 16'h4321);
+    #500.0;
+
+    // the core reset synchronizer releases about three core_clk cycles after the clock starts
+    core_clock_held = 1'b0;
+    repeat (10) @(negedge core_clk);
+    expect_read(GATE_DELAY, 16'hFFFF, 16'h0000, "GATE_DELAY written while the core registers waited in reset");
+    expect_read(ID, 16'hFFFF, 16'h5701, "first read after the core reset's release");
+    write(GATE_DELAY, 16'h0ABC);
+    expect_read(GATE_DELAY, 16'hFFFF, 16'h0ABC, "first write after the core reset's release");
+    expect_read(CONTROL, 16'hFFFF, 16'h0000, "CONTROL after the core reset's release");
+    if (dig_gate !== 1'b0 || out_valid !== 1'b0 || irq !== 1'b0)
+      error("an output is not low after the core reset's release");
+  endtask
+
   initial begin
     string list;
     list = test;
@@ -945,6 +976,7 @@ module wfp_chip_tb;
       $display("run %s", test);
       case (test)
         "spi": run_spi();
+        "late_core_clock": run_late_core_clock();
         "mbist": run_mbist();
         default: run_case();
       endcase
