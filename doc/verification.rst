@@ -233,6 +233,8 @@ Sign-off's coverage check counts the lines and branches of the RTL that the twel
 Each change after RTL freeze was measured on its own: the fit control's registered decodes (commit ``fe3af78``) reached 99.2% of the lines (2,987 of 3,010) and 98.3% of the branches (1,278 of 1,300), with 30 of 30 mutants caught; the BIST register stage (commit ``03fb022``, bench of ``d235da1``) reached 2,912 of 2,935 lines and 1,243 of 1,265 branches, with 29 of 30 mutants caught.
 On the merged RTL (both changes, commit ``edee8d9`` with the sign-off crossings of the next commit) the runs reach 99.2% of the lines and 98.3% of the branches (99.233% and 98.310%), the bench passes with ``shot_cycles`` 8,182 and ``dropped_shots`` 0, and the mutant check catches 29 of 30 mutants and 18 of 20 in control logic; the three survivors are the two below and the BIST address bit inverted at a macro pin, which the BIST cannot see, since it writes every address before reading it through the same pins (``signoff run signoff/wfp_chip.toml --only lock,design,bench,mutants,coverage -j 3``).
 With the solver's registered selects and loads (commit ``b845d21``) the runs reach 3,000 of 3,023 lines (99.239%) and 1,288 of 1,310 branches (98.321%), as many unreached as before, and the mutant check catches 29 of 30 mutants and 18 of 20 in control logic, with the same three survivors (``signoff run signoff/wfp_chip.toml --only lock,design,bench,mutants,coverage -j 2``).
+With the mended tracker and dig side (RTL of commit ``0a60472``) and the seventeen cases in twelve runs (bench of commit ``b999816``), the runs reach 3,034 of 3,053 lines (99.378%) and 1,300 of 1,320 branches (98.485%), as the sixteen runs of one case each did on the same RTL, and the mutant check catches 28 of 30 mutants and 19 of 20 in control logic, with the same draw and verdicts as those sixteen runs (``signoff run signoff/wfp_chip.toml --only design,bench,coverage -j 4``, then ``--only mutants -j 4``).
+Its three survivors are the BIST address bit inverted at a macro pin, the gate timer's late flag taken from the cycle before detection, and the SPI reset synchronizer held released (section Mutants).
 The RTL of commit ``309933c`` (unchanged until ``c94aa55``) gave 99.2% of the lines (2,925 of 2,948) and 98.3% of the branches (1,241 of 1,263), with the same 23 lines unreached.
 Before the ``limits`` run and the last two shots of the ``fit`` run were added, the same check gave 98.7% of the lines and 97.1% of the branches.
 Four exclusions in the sign-off configuration leave out code that no input reaches, each with its reason.
@@ -262,6 +264,11 @@ Four mutants cannot change what is seen at the pins, and they stay survivors whe
 * One address bit is inverted between a BIST register stage and its macro's BIST address pins.
   The BIST writes every address before it reads it, through the same pins, so each read still returns what the BIST wrote there, and only the order in which the cells are visited changes (for bit 0 also the phase of the checkerboard in the array).
   Functional accesses use other pins, and functional traffic is not possible in ``mbist``.
+
+Since the core registers drop an SPI request made while they wait in reset (commit ``fd20a3a``), the SPI reset synchronizer's second stage stuck at 1 survives as well.
+With it ``rst_n`` no longer clears the SPI request toggle, but the core side acknowledges whatever toggle it finds when its synchronizer output turns valid, so a toggle that a reset leaves changed is dropped either way.
+The same change made by hand fails the ``spi`` case on release 1.0's RTL (``THR_GAIN``, written while ``rst_n`` is low, reads back 0x0077), and the ``spi`` and ``late_core_clock`` cases pass with it on the mended RTL.
+A reading of the RTL finds it visible only in a frame whose last edge comes within two ``spi_sclk`` edges after ``rst_n`` rises, whose outcome the interface specification does not give.
 
 Own checks
 ==========
