@@ -69,16 +69,16 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=spi",
-      "+test=tracker",
+      "+test=spi,late_core_clock",
+      "+test=tracker,search_wrap",
+      "+test=limits,gate_delay_max",
       "+test=background",
       "+test=reset_core",
-      "+test=reset_dig",
-      "+test=reset_chip",
+      "+test=reset_dig,fire_at_release",
+      "+test=reset_chip,late_dig_clock",
       "+test=overrun",
       "+test=review",
-      "+test=fit",
-      "+test=limits"
+      "+test=fit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -18,7 +18,7 @@ The core's speed enters only through the arrival of issued delays at the dig sid
 Each such decision is taken twice, with the shortest and with the longest plausible core durations (back end 100 to 145 cycles an update, front end 500 to 1,000 cycles, framer 250 to 800 cycles, 0.5 us margin), and a case whose outcome differs between the two is not generated.
 In the overrun case, whose windows are all identical, such outcomes are marked free instead.
 
-``model/test_model.py`` (pytest, about four seconds) checks the model on its own.
+``model/test_model.py`` (pytest, about fifteen seconds, most of them in the search pass) checks the model on its own.
 
 .. list-table::
    :header-rows: 1
@@ -35,14 +35,18 @@ In the overrun case, whose windows are all identical, such outcomes are marked f
      - a forced update that clears the blocked count
    * - the tracker follows a ground across the fire-interval wrap
      - ranges without the modulus
+   * - a search pass from delay 0 has no suppressed gate at fire intervals of ``FIRE_PERIOD`` and ``FIRE_PERIOD`` − 32, puts every range of the fire interval in one of its windows and lasts ceil(``FIRE_PERIOD`` / ``SEARCH_STEP``) + ceil(T / H) − 1 shots, for every ``SEARCH_STEP`` from 1 to 480 with every ``FIRE_PERIOD`` from 545 to 2,200 and 53 more up to 32,767
+     - the search step taken modulo ``FIRE_PERIOD``
    * - each shot is filtered with its own transmit pulse at a folded range
      - another shot's pulse
    * - a strong transmit pulse never reaches the peak search
      - a filtered transmit record
    * - every shot of the workload's peak-load window is tracked with six components
      - the window moved over the acquisition
+   * - a ``laser_fire`` pulse high across the release of ``rst_n`` or of a dig soft reset gives no fire, and the next fire after each release is fire 0
+     - a pulse that may fall before the dig side leaves reset, which the model refuses
 
-``model/gen_cases.py`` writes the testbench's cases into ``tests/cases/<run>/``.
+``model/gen_cases.py`` writes the testbench's cases into ``tests/cases/<case>/``.
 The windows are Gaussian surface returns on a noisy background with a transmit pulse that differs from shot to shot, drawn from fixed seeds.
 Ranges are absolute and folded into the fire interval, and each window is drawn for the gate delay that the model's own tracker gave its fire, so the tracker is tested in closed loop.
 
@@ -50,14 +54,24 @@ Testbench
 =========
 
 ``tb/wfp_chip_tb.sv`` drives the chip's pins only: a digitizer model answers every ``dig_gate`` with the case's window at the interface specification's timing, a laser-fire source follows the case's schedule, an SPI host configures the chip, and a receiver collects every record.
-Every run checks each gate rise at exactly ``F + 4 + D`` and its width, that no gate is missing or extra, every record word against the model (word 16, the shot cycles, is only recorded), at least two idle cycles between records, ``out_data`` zero while idle, and ``spi_miso`` zero outside the data bits.
-Each run has a watchdog and ends in ``BENCH PASS`` or ``BENCH FAIL`` with the first mismatches.
+Every case checks each gate rise at exactly ``F + 4 + D`` and its width, that no gate is missing or extra, every record word against the model (word 16, the shot cycles, is only recorded), at least two idle cycles between records, ``out_data`` zero while idle, and ``spi_miso`` zero outside the data bits.
+Each case has a watchdog and ends with a line that gives its records, gates, SPI frames and errors, after the first mismatches.
+
+A run plays one case or several in turn, named in a comma-separated list (``+test=tracker,search_wrap``).
+Between two cases the bench holds ``rst_n`` low for 200 ns while both clocks run, lets both clocks stop low, and sets its digitizer, receiver, SPI host, counters, edge numbering and watchdog back to their values at the start of a run.
+It then starts both clocks again in the phase that they have at the start of a run, so that each case runs exactly as it does alone.
+A run ends in ``BENCH PASS`` only when every case has passed, and otherwise in ``BENCH FAIL`` with each failing case and its error count.
+This was checked once with a copy of the bench that printed every gate, record and register read with its time from the start of its case: each case gave the same lines, the shot cycles included, alone and within one run of all seventeen cases in another order and from another random start.
+Only the peak-load window's edges differ, because the bench prints them as times of the run, which is what sign-off's power check reads, so ``workload`` runs alone.
+Sign-off's design check allows at most twelve runs, so the cases share the twelve runs below.
+On the RTL of commit ``0a60472`` the longest run (``tracker`` and ``search_wrap``) took 4.3 to 6.1 s, alone and beside three other runs, of the 12 s that the bench's entry in ``design.json`` allows a run, and all twelve take 14 s of processor time together.
+The cases ``gate_delay_max``, ``search_wrap``, ``late_dig_clock``, ``fire_at_release`` and ``late_core_clock`` each fail on the RTL of release 1.0 (commit ``9ed2e5d``), alone and in their runs, and ``limits`` fails there too, first on word 11 (the issued delay) of its fifth record.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - What it checks
+     - What each case checks
      - Review finding or case
    * - ``workload``
      - 10 kHz, six components in every shot, ten sweeps, tracking on, the ground near a 97 us gate delay; prints ``FIGURE shot_cycles`` (the worst word 16) and ``FIGURE dropped_shots``, and the peak-load window below
@@ -65,24 +79,32 @@ Each run has a watchdog and ends in ``BENCH PASS`` or ``BENCH FAIL`` with the fi
    * - ``mbist``
      - ``mbist_en`` high from reset; ``rst_n`` again 4,000 cycles into the run; ``mbist_done`` rises at the 10,253rd ``core_clk`` edge after that ``rst_n``, ``mbist_fail`` stays low, ``MBIST_STATUS`` reads 0x0100; ``out_valid`` and ``dig_gate`` stay low
      - R7, BIST target
-   * - ``spi``
-     - first frame after ``rst_n``; every register's reset value, read-back, read-only and unused addresses; accesses during both soft resets; frames cut short; RW1C status and ``irq``
-     - R6
-   * - ``tracker``
-     - search, acquire, track, loss on cloud shots and back; the range drifting across the fire-interval wrap, with a gate suppressed within 512 cycles
-     - C4
+   * - ``spi,late_core_clock``
+     - * ``spi``: first frame after ``rst_n``; every register's reset value, read-back, read-only and unused addresses; accesses during both soft resets; frames cut short; RW1C status and ``irq``
+       * ``late_core_clock``: ``core_clk`` stopped from before ``rst_n`` rises, so that the core registers wait in reset through a write of ``GATE_DELAY`` (0x1234), a read of ``ID`` that returns zero and a second write (0x4321), an odd count of frames that leaves the request toggle changed; after ``core_clk`` starts, ``GATE_DELAY`` reads 0, ``ID`` reads 0x5701, and the next write reads back
+     - R6, SPI requests made in reset
+   * - ``tracker,search_wrap``
+     - * ``tracker``: search, acquire, track, loss on cloud shots and back; the range drifting across the fire-interval wrap, with a gate suppressed within 512 cycles
+       * ``search_wrap``: ``FIRE_PERIOD`` 8,960, twenty times ``SEARCH_STEP``, and a ground 250 cycles after each fire, which only gates with delays of 0 to about 198 show; the search from ``GATE_DELAY`` 448 ascends to 8,512, returns to 96 without a suppressed gate and finds the ground at the 21st shot, then acquires and tracks it
+     - C4, search rule
+   * - ``limits,gate_delay_max``
+     - * ``limits``: a full-scale noise window that holds the threshold at 32,767; a cloud shot during acquire; re-acquisition just below the fire-interval wrap; strong layers from ``SIGMA_INIT`` 64 that drive the model sum and the residual past both limits; a reciprocal of 4096 in the solver; a return hop of the search that arrives in acquire and is ignored
+       * ``gate_delay_max``: tracking off with ``GATE_DELAY`` 65,535 at ``FIRE_PERIOD`` 10,000, one shot whose ground is its seed at return sample 500, so that 32·D + (mu >> 2) lies above 2^21 before the modulus; record words 12 (0x2d32) and 11 (0x15a9) and ``TRACK_RANGE``
+     - saturation and clamp rules, measurement rule
    * - ``background``
      - night-to-day noise step: blocked, forced and passed background updates
      - R10, C1
    * - ``reset_core``
      - core soft reset in mid-shot, released just before the next window ends, so that a window arrives in the first core cycles after release
      - R8, C3
-   * - ``reset_dig``
-     - dig soft reset in mid-window and mid-record, a fire and window 16 digitizer cycles after release
-     - R8, C3
-   * - ``reset_chip``
-     - ``rst_n`` in mid-traffic, the first SPI frame in the first ``spi_sclk`` period after release
-     - R6
+   * - ``reset_dig,fire_at_release``
+     - * ``reset_dig``: dig soft reset in mid-window and mid-record, a fire and window 16 digitizer cycles after release
+       * ``fire_at_release``: ``laser_fire`` rising 10 cycles into a ``rst_n`` pulse of 20 cycles and high for 100, with gating off until the start's writes are made again; then rising 60 cycles after a dig soft reset write and high for 600, across the release write 150 cycles after the rise; neither pulse is a fire, and the next fire after each release is fire 0, gated at ``F + 4``
+     - R8, C3, fire detection after a release
+   * - ``reset_chip,late_dig_clock``
+     - * ``reset_chip``: ``rst_n`` in mid-traffic, the first SPI frame in the first ``spi_sclk`` period after release
+       * ``late_dig_clock``: ``dig_clk`` held until 2 us after the start's writes, ``GATE_DELAY`` = 20 and then ``CONTROL`` = 0x0001, two changes of the dig side's fields that read back before ``dig_clk`` starts; the fire 40 cycles after the first ``dig_clk`` edge and the next one are gated at ``F + 4 + 20`` and send their records
+     - R6, configuration load when the dig side leaves reset
    * - ``overrun``
      - two pending gates whose windows are both captured, a fire that finds two gates pending, gates within 512 cycles, both raw banks full (window dropped), the output held until both frame banks are full
      - R4, bank handshakes
@@ -92,9 +114,6 @@ Each run has a watchdog and ends in ``BENCH PASS`` or ``BENCH FAIL`` with the fi
    * - ``fit``
      - ``SIGMA_INIT`` 256 and ``THR_MIN`` 2 with tracking off; strong components 60 samples apart, so that each pass starts in the last words of the previous pass's window while they are written back; two components on one surface where the later one ends to the left of the earlier (ground by center, not by index); amplitudes from 1 to 32,767 over every exponent, from weak, medium and strong transmit pulses; two strong returns 14 samples apart whose wide seeds saturate the model sum; a transmit peak at sample 61, which clamps the tap start at 56
      - C2, ground rule
-   * - ``limits``
-     - a full-scale noise window that holds the threshold at 32,767; a cloud shot during acquire; re-acquisition just below the fire-interval wrap; strong layers from ``SIGMA_INIT`` 64 that drive the model sum and the residual past both limits; a reciprocal of 4096 in the solver; a gate suppressed within 512 cycles
-     - saturation and clamp rules, C4
 
 The bench's cases pin down every record bit for C2 (the model sum), since the components that the fit engine reports rest on it.
 The bench sees only the pins, so no run checks that the BIST register stages beside the macros hold still in functional mode (specification, section Memory BIST), and no run can make a macro fail the BIST.
@@ -214,6 +233,8 @@ Sign-off's coverage check counts the lines and branches of the RTL that the twel
 Each change after RTL freeze was measured on its own: the fit control's registered decodes (commit ``fe3af78``) reached 99.2% of the lines (2,987 of 3,010) and 98.3% of the branches (1,278 of 1,300), with 30 of 30 mutants caught; the BIST register stage (commit ``03fb022``, bench of ``d235da1``) reached 2,912 of 2,935 lines and 1,243 of 1,265 branches, with 29 of 30 mutants caught.
 On the merged RTL (both changes, commit ``edee8d9`` with the sign-off crossings of the next commit) the runs reach 99.2% of the lines and 98.3% of the branches (99.233% and 98.310%), the bench passes with ``shot_cycles`` 8,182 and ``dropped_shots`` 0, and the mutant check catches 29 of 30 mutants and 18 of 20 in control logic; the three survivors are the two below and the BIST address bit inverted at a macro pin, which the BIST cannot see, since it writes every address before reading it through the same pins (``signoff run signoff/wfp_chip.toml --only lock,design,bench,mutants,coverage -j 3``).
 With the solver's registered selects and loads (commit ``b845d21``) the runs reach 3,000 of 3,023 lines (99.239%) and 1,288 of 1,310 branches (98.321%), as many unreached as before, and the mutant check catches 29 of 30 mutants and 18 of 20 in control logic, with the same three survivors (``signoff run signoff/wfp_chip.toml --only lock,design,bench,mutants,coverage -j 2``).
+With the mended tracker and dig side (RTL of commit ``0a60472``) and the seventeen cases in twelve runs (bench of commit ``b999816``), the runs reach 3,034 of 3,053 lines (99.378%) and 1,300 of 1,320 branches (98.485%), as the sixteen runs of one case each did on the same RTL, and the mutant check catches 28 of 30 mutants and 19 of 20 in control logic, with the same draw and verdicts as those sixteen runs (``signoff run signoff/wfp_chip.toml --only design,bench,coverage -j 4``, then ``--only mutants -j 4``).
+Its three survivors are the BIST address bit inverted at a macro pin, the gate timer's late flag taken from the cycle before detection, and the SPI reset synchronizer held released (section Mutants).
 The RTL of commit ``309933c`` (unchanged until ``c94aa55``) gave 99.2% of the lines (2,925 of 2,948) and 98.3% of the branches (1,241 of 1,263), with the same 23 lines unreached.
 Before the ``limits`` run and the last two shots of the ``fit`` run were added, the same check gave 98.7% of the lines and 97.1% of the branches.
 Four exclusions in the sign-off configuration leave out code that no input reaches, each with its reason.
@@ -243,6 +264,11 @@ Four mutants cannot change what is seen at the pins, and they stay survivors whe
 * One address bit is inverted between a BIST register stage and its macro's BIST address pins.
   The BIST writes every address before it reads it, through the same pins, so each read still returns what the BIST wrote there, and only the order in which the cells are visited changes (for bit 0 also the phase of the checkerboard in the array).
   Functional accesses use other pins, and functional traffic is not possible in ``mbist``.
+
+Since the core registers drop an SPI request made while they wait in reset (commit ``fd20a3a``), the SPI reset synchronizer's second stage stuck at 1 survives as well.
+With it ``rst_n`` no longer clears the SPI request toggle, but the core side acknowledges whatever toggle it finds when its synchronizer output turns valid, so a toggle that a reset leaves changed is dropped either way.
+The same change made by hand fails the ``spi`` case on release 1.0's RTL (``THR_GAIN``, written while ``rst_n`` is low, reads back 0x0077), and the ``spi`` and ``late_core_clock`` cases pass with it on the mended RTL.
+A reading of the RTL finds it visible only in a frame whose last edge comes within two ``spi_sclk`` edges after ``rst_n`` rises, whose outcome the interface specification does not give.
 
 Own checks
 ==========

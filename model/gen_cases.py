@@ -1,3 +1,4 @@
+import math
 import random
 import sys
 from dataclasses import dataclass, field
@@ -5,11 +6,12 @@ from pathlib import Path
 
 from scenes import Pulse, Scene, Surface, range_for_return_sample
 from wfp_model import (
-    REGISTER_ADDRESS, RESET_CONFIG, WINDOW_SAMPLES, Config, window_words,
+    REGISTER_ADDRESS, RESET_CONFIG, TRANSMIT_SAMPLES, WINDOW_SAMPLES, Config, window_words,
 )
 from wfp_system import (
     CHIP_RESET, CORE_RESET, DIG_HOLD, DIG_NS, DIG_RESET, INF, Event, System,
 )
+from wfp_system import CHIP_RESET_ACROSS, DIG_RESET_ACROSS, PULSE_LENGTH
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -26,6 +28,7 @@ class Case:
     events: list = field(default_factory=list)
     overrun: bool = False
     peak: tuple = None
+    dig_clock_start_ns: int = 0
 
     def window(self, index, delay):
         if callable(self.scene):
@@ -37,7 +40,7 @@ def regular_fires(count, period, start=1000):
     return [start + k * period for k in range(count)]
 
 
-# runs
+# cases
 
 def workload():
     """Sustained 10 kHz, six components a shot, ten sweeps, ground near a 97 us gate. The peak-load window
@@ -59,6 +62,34 @@ def tracker():
     clouds = frozenset(range(24, 28))
     scene = Scene(seed=23, surfaces=[canopy, ground], background=15.0, noise=1.0, cloud_fires=clouds)
     return Case("tracker", config, scene, regular_fires(40, config.fire_period))
+
+
+def noiseless_window(background, transmit, returns):
+    """Window without noise: a transmit pulse and returns (amplitude, return sample, sigma) over a flat background."""
+    signal = [float(background)] * WINDOW_SAMPLES
+    for k in range(TRANSMIT_SAMPLES):
+        signal[k] += transmit.peak * math.exp(-0.5 * ((k - transmit.position) / transmit.sigma) ** 2)
+    for amplitude, sample, sigma in returns:
+        for m in range(WINDOW_SAMPLES - TRANSMIT_SAMPLES):
+            signal[TRANSMIT_SAMPLES + m] += amplitude * math.exp(-0.5 * ((m - sample) / sigma) ** 2)
+    return [max(0, min(255, int(math.floor(value + 0.5)))) for value in signal]
+
+
+def gate_delay_max():
+    """The largest gate delay with tracking off, whose measurement 32 * D + (mu >> 2) exceeds 2^21 before the
+    modulus; the shot's ground is its seed at return sample 500."""
+    config = Config(enable=1, track=0, fire_period=10000, gate_delay=65535, sweeps=0)
+    window = noiseless_window(10, Pulse(200.0, 20.0, 1.5), [(150.0, 500, 2.0)])
+    return Case("gate_delay_max", config, lambda index, delay: window, [1000])
+
+
+def search_wrap():
+    """A fire period of 20 search steps with the ground 250 cycles after each fire, which only a gate with a
+    delay of 0 to about 198 shows; the search must reach it within one pass and go on to acquire and track."""
+    config = Config(enable=1, track=1, fire_period=8960, gate_delay=448, sweeps=1)
+    ground = Surface(500.0, 50.0, 1.5)
+    scene = Scene(seed=113, surfaces=[ground], background=15.0, noise=1.0)
+    return Case("search_wrap", config, scene, regular_fires(64, config.fire_period))
 
 
 def review():
@@ -242,9 +273,42 @@ def limits():
     return Case("limits", config, window, fires)
 
 
-RUNS = {
+def late_dig_clock():
+    """dig_clk starts 2 us after GATE_DELAY = 20 and CONTROL = 0x0001 are written, an even number of changes
+    to the dig side's fields, and the first fire comes 40 cycles after its first edge."""
+    config = Config(enable=1, gate_delay=20)
+    ground = Surface(range_for_return_sample(420, config.gate_delay, config.dig_latency), 55.0, 1.5)
+    canopy = Surface(range_for_return_sample(360, config.gate_delay, config.dig_latency), 25.0, 2.5)
+    scene = Scene(seed=113, surfaces=[canopy, ground], background=17.0, noise=1.0)
+    return Case("late_dig_clock", config, scene, [40, 10040], dig_clock_start_ns=2000)
+
+
+def fire_at_release():
+    """laser_fire high across the release of rst_n and of a dig soft reset: neither pulse is a fire, and the
+    next rise after each release is fire 0."""
+    config = Config(enable=1, track=0, gate_delay=0, sweeps=2)
+    ground = Surface(range_for_return_sample(300, config.gate_delay, config.dig_latency), 50.0, 1.5)
+    canopy = Surface(range_for_return_sample(240, config.gate_delay, config.dig_latency), 22.0, 2.5)
+    scene = Scene(seed=127, surfaces=[canopy, ground], background=21.0, noise=1.2)
+
+    # rst_n falls 10 cycles before fire 2 rises and rises 10 after, with the pulse 100 long and gating off
+    # until the start's writes are made again; the dig soft reset write ends 60 cycles before fire 5 rises
+    # and the release write 150 after, while the pulse lasts 600
+    fires = [1000, 11000, 21000, 26000, 36000, 46000, 48000, 58000]
+    events = [
+        Event(PULSE_LENGTH, 2, 100),
+        Event(CHIP_RESET_ACROSS, 2, (10 << 16) | 10),
+        Event(PULSE_LENGTH, 5, 600),
+        Event(DIG_RESET_ACROSS, 5, (150 << 16) | 60),
+    ]
+    return Case("fire_at_release", config, scene, fires, events)
+
+
+CASES = {
     "workload": workload,
     "tracker": tracker,
+    "gate_delay_max": gate_delay_max,
+    "search_wrap": search_wrap,
     "review": review,
     "background": background,
     "reset_core": reset_core,
@@ -253,6 +317,8 @@ RUNS = {
     "overrun": overrun,
     "fit": fit,
     "limits": limits,
+    "late_dig_clock": late_dig_clock,
+    "fire_at_release": fire_at_release,
 }
 
 
@@ -351,6 +417,7 @@ def write_case(case, system, directory):
     if case.peak:
         check_peak(case, system)
         run[8], run[9] = case.peak
+    run[10] = case.dig_clock_start_ns
 
     write_lines(directory / "run.hex", run, 8)
     write_lines(directory / "setup.hex", setup, 6)
@@ -373,8 +440,8 @@ def summary(case, system):
 
 
 def main(names):
-    for name in names or RUNS:
-        case = RUNS[name]()
+    for name in names or CASES:
+        case = CASES[name]()
         system = simulate(case)
         write_case(case, system, CASES_DIR / name)
         print(summary(case, system))

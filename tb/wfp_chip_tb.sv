@@ -25,6 +25,8 @@ module wfp_chip_tb;
   localparam logic [15:0] CORE_RESET = 16'h0004;
   localparam logic [15:0] DIG_RESET = 16'h0008;
 
+  localparam int PULSE_EDGES = 4;
+
   // mbist_done after the core reset's release, whose synchronizer adds two core_clk edges to rst_n
   localparam int BIST_CYCLES = 10251;
 
@@ -51,6 +53,11 @@ module wfp_chip_tb;
 
   // bench state
   string       test = "workload";
+  string       cases [$];
+  string       failures = "";
+  real         case_start_ns = 0.0;
+  bit          clocks_running = 1'b1;
+  bit          core_clock_held = 1'b0;
   real         core_half_ns = 8.333 / 2.0;
   longint      dig_edge = 0;
   longint      core_edge = 0;
@@ -62,6 +69,7 @@ module wfp_chip_tb;
   real         deadline_ns = 5.0e6;
   logic [15:0] irq_enable = '0;
   bit          quiet_outputs = 1'b0;
+  bit          dig_clock_held = 1'b0;
 
   // peak-load window, from the case or the plusargs
   int          peak_first = 0;
@@ -120,18 +128,27 @@ module wfp_chip_tb;
     .reset_applied (reset_applied)
   );
 
-  // clocks
+  // clocks, parked low between cases and started again in the phase of the run's start
   initial begin
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
       core_half_ns = period_ns / 2.0;
-    forever #(core_half_ns) core_clk = ~core_clk;
+    forever begin
+      wait (clocks_running && !core_clock_held);
+      while ((clocks_running && !core_clock_held) || core_clk)
+        #(core_half_ns) core_clk = ~core_clk;
+    end
   end
 
-  // dig_clk starts apart from core_clk
+  // dig_clk starts apart from core_clk, or later where the case holds it
   initial begin
-    #1.3;
-    forever #5.0 dig_clk = ~dig_clk;
+    forever begin
+      wait (clocks_running);
+      #1.3;
+      wait (!dig_clock_held);
+      while (clocks_running || dig_clk)
+        #5.0 dig_clk = ~dig_clk;
+    end
   end
 
   always @(posedge dig_clk)
@@ -143,10 +160,9 @@ module wfp_chip_tb;
   initial begin
     forever begin
       #10000.0;
-      if ($realtime > deadline_ns) begin
-        $display("ERROR watchdog: run %s still going at %0.0f ns", test, $realtime);
-        $display("BENCH FAIL %s: watchdog", test);
-        $finish;
+      if ($realtime - case_start_ns > deadline_ns) begin
+        $display("ERROR watchdog: run %s still going at %0.0f ns", test, $realtime - case_start_ns);
+        stop_run("watchdog");
       end
     end
   end
@@ -218,26 +234,88 @@ module wfp_chip_tb;
     write(address, data);
   endtask
 
-  task automatic fire_at(input longint edge_number);
+  task automatic fire_at(input longint edge_number, input longint length = PULSE_EDGES);
     if (dig_edge - origin >= edge_number)
       error($sformatf("case: the fire at edge %0d is late", edge_number));
     wait_edge(edge_number - 1);
     laser_fire = 1'b1;
-    wait_edge(edge_number + 3);
+    wait_edge(edge_number + length - 1);
     laser_fire = 1'b0;
   endtask
 
-  task automatic finish_run();
+  // the failing cases so far and this one's reason
+  task automatic stop_run(input string reason);
+    $display("BENCH FAIL %s%s: %s", failures, test, reason);
+    $finish;
+  endtask
+
+  task automatic end_case();
     int total;
     total = errors + spi.errors + digitizer.errors + receiver.errors;
     $display("run %s: %0d records received, %0d gates, %0d SPI frames, %0d errors", test, receiver.received,
              digitizer.gates, spi.frames, total);
-    if (total == 0) begin
+    if (total != 0)
+      failures = {failures, $sformatf("%s: %0d errors; ", test, total)};
+  endtask
+
+  task automatic finish_run();
+    if (failures == "")
       $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %s: %0d errors", test, total);
-    end
+    else
+      $display("BENCH FAIL %s", failures.substr(0, failures.len() - 3));
     $finish;
+  endtask
+
+  // comma-separated case names
+  task automatic split_cases(input string list);
+    int first;
+    first = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        cases.push_back(list.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+  endtask
+
+  // The chip is held in reset while both clocks run out and stop low, and every state of the bench is
+  // set back, so that the next case starts from the state and clock phases of a run's start.
+  task automatic return_to_start();
+    armed = 1'b0;
+    quiet_outputs = 1'b0;
+    reset_applied = 1'b0;
+    rst_n = 1'b0;
+    laser_fire = 1'b0;
+    digitizer.clear();
+    #200.0;
+    clocks_running = 1'b0;
+    dig_clock_held = 1'b0;
+    core_clock_held = 1'b0;
+    #100.0;
+
+    mbist_en = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    receiver.clear();
+    spi.clear();
+    dig_edge = 0;
+    core_edge = 0;
+    origin = 64'sd1 << 40;
+    control = '0;
+    errors = 0;
+    deadline_ns = 5.0e6;
+    irq_enable = '0;
+    peak_first = 0;
+    peak_shots = 0;
+    peak_from_edge = 0;
+    peak_to_edge = 0;
+    peak_from_ns = 0.0;
+    peak_to_ns = 0.0;
+    peak_cycles = 0;
+    peak_valid_cycles = 0;
+
+    case_start_ns = $realtime;
+    clocks_running = 1'b1;
   endtask
 
   // case files
@@ -249,6 +327,7 @@ module wfp_chip_tb;
   logic [31:0] record_mask [MAX_RECORDS];
   logic [39:0] final_check [MAX_FINAL];
   logic [63:0] event_word [MAX_EVENTS];
+  longint      pulse_length [MAX_FIRES];
 
   function automatic longint gate_edge_of(input int fire);
     return longint'(fire_time[fire]) + 4 + longint'(fire_gate[fire][15:0]);
@@ -259,14 +338,23 @@ module wfp_chip_tb;
   endfunction
 
   task automatic load_case(input string directory);
+    int handle;
+
+    // $readmemh only warns about a missing file, which would leave an empty case that passes
+    handle = $fopen({directory, "run.hex"}, "r");
+    if (handle == 0) begin
+      $display("ERROR case %s: no run.hex", directory);
+      stop_run("no case");
+    end
+    $fclose(handle);
+
     for (int index = 0; index < 16; index++)
       run_word[index] = '0;
     $readmemh({directory, "run.hex"}, run_word);
     if (run_word[0] > MAX_SETUP || run_word[1] > MAX_FIRES || run_word[2] > MAX_WINDOWS || run_word[3] > MAX_RECORDS
         || run_word[4] > MAX_FINAL || run_word[5] > MAX_EVENTS) begin
       $display("ERROR case %s: a count in run.hex is over the bench's limit", directory);
-      $display("BENCH FAIL %s: case too large", test);
-      $finish;
+      stop_run("case too large");
     end
     if (run_word[0] > 0)
       $readmemh({directory, "setup.hex"}, setup_write, 0, run_word[0] - 1);
@@ -299,7 +387,65 @@ module wfp_chip_tb;
 
   task automatic fire_schedule(input int count);
     for (int fire = 0; fire < count; fire++)
-      fire_at(fire_time[fire]);
+      fire_at(fire_time[fire], pulse_length[fire]);
+  endtask
+
+  // pulses longer than PULSE_EDGES come from events of kind 6
+  task automatic load_pulses(input int fires, input int events);
+    for (int fire = 0; fire < fires; fire++)
+      pulse_length[fire] = PULSE_EDGES;
+    for (int index = 0; index < events; index++)
+      if (event_word[index][63:56] == 6)
+        pulse_length[event_word[index][55:40]] = longint'(event_word[index][31:0]);
+  endtask
+
+  // the case's dig_clk does not run yet, so rst_n is timed on core_clk and given an edge, which resets the
+  // dig side without a dig_clk edge
+  task automatic start_before_dig_clock(input int setup_count, input logic [15:0] start_control);
+    rst_n = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    repeat (24) @(negedge core_clk);
+    rst_n = 1'b1;
+    for (int index = 0; index < setup_count; index++)
+      write(setup_write[index][22:16], setup_write[index][15:0]);
+    write(CONTROL, start_control);
+    for (int index = 0; index < setup_count; index++)
+      expect_read(setup_write[index][22:16], 16'hFFFF, setup_write[index][15:0], "written before dig_clk runs");
+    expect_read(CONTROL, 16'hFFFF, start_control, "written before dig_clk runs");
+  endtask
+
+  // run edges count from the first rising edge of dig_clk
+  task automatic start_dig_clock(input real delay_ns);
+    origin = dig_edge;
+    #(delay_ns);
+    dig_clock_held = 1'b0;
+  endtask
+
+  // soft reset write ending argument[15:0] edges before the pulse rises, release write argument[31:16] after
+  task automatic dig_reset_across(input int fire, input logic [31:0] argument);
+    longint rise_edge;
+    rise_edge = longint'(fire_time[fire]);
+    write_at(CONTROL, control | DIG_RESET, rise_edge - longint'(argument[15:0]));
+    write_at(CONTROL, control & ~DIG_RESET, rise_edge + longint'(argument[31:16]));
+  endtask
+
+  // rst_n low from argument[15:0] edges before the pulse rises to argument[31:16] after, then the start's writes
+  task automatic chip_reset_across(input int fire, input logic [31:0] argument);
+    longint rise_edge;
+    longint release_edge;
+    rise_edge = longint'(fire_time[fire]);
+    release_edge = rise_edge + longint'(argument[31:16]);
+    for (int later = fire + 1; later < run_word[1]; later++)
+      if (longint'(fire_time[later]) < release_edge + 4000)
+        error($sformatf("case: fire %0d comes less than 4,000 edges after the chip reset", later));
+    wait_edge(rise_edge - longint'(argument[15:0]));
+    rst_n = 1'b0;
+    wait_edge(release_edge);
+    rst_n = 1'b1;
+    for (int member = 0; member < run_word[0]; member++)
+      write(setup_write[member][22:16], setup_write[member][15:0]);
+    write(CONTROL, run_word[6][15:0]);
   endtask
 
   // windows completing during a core reset
@@ -390,6 +536,9 @@ module wfp_chip_tb;
           wait_edge(dig_edge - origin + 64);
           reset_applied = 1'b0;
         end
+        6: ;
+        7: dig_reset_across(fire, argument);
+        8: chip_reset_across(fire, argument);
         default: error($sformatf("case: unknown event kind %0d", kind));
       endcase
       index++;
@@ -474,8 +623,7 @@ module wfp_chip_tb;
     if (peak_shots > 0) begin
       if (peak_first + peak_shots >= fires) begin
         $display("ERROR case %s: the peak window ends after the last fire", directory);
-        $display("BENCH FAIL %s: peak window", test);
-        $finish;
+        stop_run("peak window");
       end
     end
     last_fire = fires > 0 ? longint'(fire_time[fires - 1]) : 0;
@@ -492,8 +640,13 @@ module wfp_chip_tb;
     receiver.records = run_word[3];
     receiver.check_records = 1'b1;
     receiver.run = test;
+    load_pulses(fires, run_word[5]);
 
-    start_chip(run_word[0], run_word[6][15:0]);
+    dig_clock_held = run_word[10] != 0;
+    if (dig_clock_held)
+      start_before_dig_clock(run_word[0], run_word[6][15:0]);
+    else
+      start_chip(run_word[0], run_word[6][15:0]);
     if (peak_shots > 0) begin
       peak_from_edge = word_edge_of(peak_first, 511);
       peak_to_edge = word_edge_of(peak_first + peak_shots, 511);
@@ -501,6 +654,8 @@ module wfp_chip_tb;
     armed = 1'b1;
     quiet_outputs = 1'b1;
     origin = dig_edge + 64;
+    if (dig_clock_held)
+      start_dig_clock(real'(run_word[10]));
 
     fork
       fire_schedule(fires);
@@ -530,6 +685,9 @@ module wfp_chip_tb;
     end
     if (receiver.out_clk_edges < end_edge / 2)
       error($sformatf("out_clk toggled only %0d times", receiver.out_clk_edges));
+
+    // a fire or event still waiting would reach into the next case
+    disable fork;
   endtask
 
   // register map
@@ -777,14 +935,53 @@ module wfp_chip_tb;
     end
   endtask
 
+  // core_clk stopped from before rst_n rises, so that the core registers wait in reset through a write, a
+  // read and a write; an odd count of frames, since an even one leaves the request toggle as reset
+  task automatic run_late_core_clock();
+    deadline_ns = 1.0e6;
+    rst_n = 1'b0;
+    repeat (20) @(negedge dig_clk);
+    core_clock_held = 1'b1;
+    #20.0;
+    rst_n = 1'b1;
+    armed = 1'b1;
+    quiet_outputs = 1'b1;
+    origin = dig_edge;
+    write(GATE_DELAY, 16'h1234);
+    expect_read(ID, 16'hFFFF, 16'h0000, "read while core_clk is held after rst_n");
+    write(GATE_DELAY, 16'h4321);
+    #500.0;
+
+    // the core reset synchronizer releases about three core_clk cycles after the clock starts
+    core_clock_held = 1'b0;
+    repeat (10) @(negedge core_clk);
+    expect_read(GATE_DELAY, 16'hFFFF, 16'h0000, "GATE_DELAY written while the core registers waited in reset");
+    expect_read(ID, 16'hFFFF, 16'h5701, "first read after the core reset's release");
+    write(GATE_DELAY, 16'h0ABC);
+    expect_read(GATE_DELAY, 16'hFFFF, 16'h0ABC, "first write after the core reset's release");
+    expect_read(CONTROL, 16'hFFFF, 16'h0000, "CONTROL after the core reset's release");
+    if (dig_gate !== 1'b0 || out_valid !== 1'b0 || irq !== 1'b0)
+      error("an output is not low after the core reset's release");
+  endtask
+
   initial begin
-    void'($value$plusargs("test=%s", test));
-    $display("run %s", test);
-    case (test)
-      "spi": run_spi();
-      "mbist": run_mbist();
-      default: run_case();
-    endcase
+    string list;
+    list = test;
+    void'($value$plusargs("test=%s", list));
+    split_cases(list);
+    foreach (cases[index]) begin
+      if (index > 0)
+        return_to_start();
+      test = cases[index];
+      $display("run %s", test);
+      case (test)
+        "spi": run_spi();
+        "late_core_clock": run_late_core_clock();
+        "mbist": run_mbist();
+        default: run_case();
+      endcase
+      end_case();
+    end
     finish_run();
   end
 
