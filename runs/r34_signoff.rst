@@ -17,7 +17,7 @@ Sign-off
 ``top_layer`` again counts the 49 signal ports, whose TopMetal2 pins lie on their bond pads, as nets above Metal5, with signoff 1.6d on a final database; the pending ``tool:`` row stands, and ``scripts/check_signal_layers.py`` stands in for it (below).
 Its other items (``inside``, ``opens``, ``rules``, ``shorts``, ``top_supply_layer``) pass: no open among 108,533 signal nets, no short, no rule violation.
 
-Every figure that r31's record gives from its sign-off is r34's too (``r34_signoff/r34_excerpts.txt``, written from ``report.json`` by ``r34_signoff/excerpt.py``):
+Every figure that r31's record gives from its sign-off is r34's too (``r34_signoff/r34_excerpts.txt``, written from ``report.json`` by ``scripts/signoff_excerpt.py``):
 
 * setup at the slow corner +0.202 ns in ``mbist`` (``u_capture.raw0_a_addr[3]`` to ``raw0_a_addr[2]``), +0.275 ns in ``func`` (``u_spi.request_address[5]`` to ``u_regs.read_data[9]``), +23.974 ns in ``shift``;
 * hold +0.030 ns at the fast corner (``u_fit_control.model0_b_addr[4]`` to ``model_bank0`` ``B_ADDR[4]``), +0.132 ns at the slow corner (``u_framer.frame0_a_din[26]`` to ``frame_bank1`` ``A_DIN[26]``), +0.102 ns at the typical corner;
@@ -54,7 +54,7 @@ on the final database and on the placed one it passed under the ``mbist`` SDC: t
 Excerpts
 ========
 
-* ``r34_signoff/r34_excerpts.txt``: each check's status and time, every item of ``routing``, ``slack`` (setup and hold), ``drc``, ``lvs`` (the macros' edges aside), ``ir`` and ``power``, and the main figures, from sign-off's ``report.json`` by ``r34_signoff/excerpt.py``.
+* ``r34_signoff/r34_excerpts.txt``: each check's status and time, every item of ``routing``, ``slack`` (setup and hold), ``drc``, ``lvs`` (the macros' edges aside), ``ir`` and ``power``, and the main figures, from sign-off's ``report.json`` by ``scripts/signoff_excerpt.py``.
 * ``r34_signoff/r34_own_checks.txt``: the own checks' result lines.
 * ``r34_signoff/r34_mbist_held.txt``: the lines of the held-register check on the final and placed databases and on its bad input.
 * ``r34_signoff/rebuffer_paths.tcl`` and ``r34_signoff/r34_rebuffer_paths.txt``: the worst setup path through each of the four longest rebuffer chains.

@@ -1,9 +1,10 @@
-"""Writes r34_excerpts.txt from sign-off's report.json: python3 excerpt.py SIGNOFF_OUT/report.json > r34_excerpts.txt"""
+"""Writes a run record's excerpt of sign-off's report.json: python3 scripts/signoff_excerpt.py RUN SIGNOFF_OUT/report.json > RUN_excerpts.txt"""
 import json
 import sys
 
-r = json.load(open(sys.argv[1]))
-print(f"# sign-off r34: excerpt of report.json ({r['version']}), verdict {r['verdict'].upper()}, written by excerpt.py")
+run = sys.argv[1]
+r = json.load(open(sys.argv[2]))
+print(f"# sign-off {run}: excerpt of report.json ({r['version']}), verdict {r['verdict'].upper()}, written by scripts/signoff_excerpt.py")
 print("# each check's status and the time from the start at which it reported; every item of routing, slack (setup and hold), drc, lvs (macro edges aside), ir and power")
 for name, check in r["checks"].items():
     print(f"{check['status'].upper():5} {name:12} {check.get('seconds', 0):7.0f} s")
