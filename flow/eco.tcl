@@ -97,6 +97,25 @@ proc eco_round {round} {
       error $message
     }
     puts "eco round $round: the setup repair stopped with $message; its changes so far are kept"
+    # the stopped repair can leave a buffer that it had disconnected but not yet deleted, with no net
+    # on any signal pin (r35: wire36378, an undriven input at sign-off); such a cell is removed
+    foreach inst [$block getInsts] {
+      set signal_pins 0
+      set connected 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        incr signal_pins
+        if {[$iterm getNet] ne "NULL"} {
+          incr connected
+        }
+      }
+      if {$signal_pins > 0 && $connected == 0} {
+        puts "eco round $round: [$inst getName] ([[$inst getMaster] getName]) left unconnected, removed"
+        odb::dbInst_destroy $inst
+      }
+    }
   }
   unset_dont_touch [get_cells *.scan_out_driver_*]
 
