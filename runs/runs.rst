@@ -428,3 +428,13 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - sign-off: DRC with density and LVS clean, no routing rule violation
      -
      - as r26
+   * - r35
+     - the five mends after release 1.0 (``c6e6ec0``); release 1.0's flow with the ECO round reports, eight threads, ``make final views`` in a clean worktree with an empty build folder, sign-off and own checks at ``839fbaa``
+     - SIGNOFF FAIL: 25 passed, ``structure`` failed (``wire36378.A`` undriven, a buffer kept by the ECO's second round after ``GRT-0703``), ``size`` and ``routing`` open on their pending rows; clock skew 0.714 ns over 0.6 ns (own check)
+     - global route -0.082 (9 endpoints); sign-off +0.136 (``func`` and ``mbist``)
+     -
+     - ECO rounds -0.102, -0.075, met; sign-off +0.012 (fast), +0.139 (slow)
+     - as r29
+     - sign-off: DRC with density and LVS clean, no routing rule violation
+     -
+     - 87,063

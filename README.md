@@ -4,9 +4,17 @@ Utreran-WFP is the waveform processor of a spaceborne full-waveform laser altime
 It takes 1,024-sample windows from an external digitizer, filters each return against that shot's own transmit pulse, fits up to six Gaussian components, tracks the ground to place the next range gate, and sends a record of every shot over a 16-bit port.
 It is a standalone chip on IHP SG13G2: 67 pads, eight SRAM macros and about 87,000 logic cells on a die of 2,701 um by 2,701 um (7.30 mm2), with a 120 MHz core clock, laid out flat as `wfp_chip`.
 
-![routed wfp_chip, r31](runs/r31_release/r31_eco_routed.png)
+![routed wfp_chip, r35](runs/r35_mends/r35_final.png)
 
 ## Status
+
+**The RTL on `main` holds five mends made after release 1.0** (merges `e440a9c` and `c6e6ec0`, their cases merged at `e62a484`): the dig side loads `CONTROL.enable`, `CONTROL.track`, `GATE_DELAY` and `DIG_LATENCY` when it leaves reset, so that a configuration written before `dig_clk` runs is not lost; a `laser_fire` pulse that is already high when the dig side leaves reset is no fire; the tracker's measurement passes its remainder unsigned, so gate delays up to 65,535 give the right range; the search returns to delay 0 in hops of `FIRE_PERIOD` - 544 after each ascent, so that no gate of a pass is suppressed and one pass covers every range of the fire interval (specification, section Range-gate tracker); and an SPI request made while the core registers wait in reset is dropped.
+Each mend has a bench case that fails on release 1.0's RTL and passes on the mended RTL, and the bench keeps twelve runs by playing the new cases as second cases of existing runs (verification notes, section Testbench).
+**r35 laid the mended RTL out again** from an empty build folder (a clean worktree of `c6e6ec0`, `make final views` on eight threads, 4 h 7 min), and sign-off and the own checks ran on it at `839fbaa`, whose stage keys are the same ([run record r35](runs/r35_mends.rst)).
+Its sign-off is **SIGNOFF FAIL** on one check: `structure` finds the input of one buffer, `wire36378`, undriven, a cell that the ECO stage's second round disconnected and kept when its setup repair stopped with `GRT-0703`.
+The other checks passed (25, setup and hold in every mode and corner, DRC with density, LVS, antenna, IR, power, equivalence, the gate-level bench and BIST among them) or are open only on their pending rows (`routing`'s `top_layer`, a fault of the tool, and `size`, a missed target).
+Of the own checks, the clock tree misses the skew target (0.714 ns against 0.6 ns, between two BIST register stages) and every other passed.
+Since `8803fca` the ECO stage removes a cell that a stopped repair leaves unconnected; that changes the stage's key, and no run has taken it yet, so the mends' layout is not yet judged without that fault, and the clock skew is not yet mended.
 
 **Release 1.0 is commit `effc42a`**, tagged `v1.0` where the repository keeps its tags ([release notes](doc/release_notes.rst)).
 Its release run, r31, was one `make signoff SIGNOFF_ARGS="-j 8 --record"` on eight threads in a clean clone of `effc42a` with an empty build folder, with nothing run by hand, 5 h 25 min from synthesis to the last own check ([run record r31](runs/r31_release.rst)).
@@ -15,40 +23,39 @@ Its release run, r31, was one `make signoff SIGNOFF_ARGS="-j 8 --record"` on eig
 Only SIGNOFF PASS is signed off, so the chip is not signed off by the command's verdict.
 The locked limits now plan 32,000 cells, so sign-off's `size` check allows 48,000 and fails on the same 86,765 cells, a missed target listed in `signoff/pending` with its cause (specification, section Size and lane count); r31 ran under an earlier copy of the limits that allowed twice as many.
 Every own check passed in r31's command, the fill-coupling measurement among them (it bounds the fill's coupling on the critical nets at 26.53% of one net's capacitance), and every bad input failed as it must.
-The figures below are r31's, at `effc42a`, unless a row says otherwise; the commits after `effc42a` change only records, documents, the pending row's reason, the four-state check (`b5f5c41`), which is no part of the flow, the ECO stage's round reports (`d5330ff`), which leave its database byte for byte as it was (r33), and three own checks (`a7a1b0a`: the view check's corners' order and the rebuffer chain count; `5861b89`: the registers that the `mbist` SDC leaves untimed held in reset), which r34 ran on r33's databases.
-r31's databases from synthesis to the routed chip are byte for byte those that r29 built from an empty build folder at `0e26efb` under the same stage keys, and its ECO, sign-off and own-check figures equal r30's, which ran the ECO and the rest on r29's routed chip (run records r29, r30, r31).
-r32 rebuilt release 1.0 on a machine that replaced r31's, from a clean clone of `8a77c39` (the flow and RTL of `effc42a`) with an empty build folder, in one `make signoff`: its databases to the routed chip are again byte for byte r29's and r31's (3_6 to 5_3; `5_1_grt.odb` aside, whose routed result is equal), and its ECO lines were r31's as far as it went, but the run was cut off in the ECO stage's second round, so r32 has no final database, no sign-off verdict and no figure in the table below ([run record r32](runs/r32_rebuild.rst)).
-r33 then ran the ECO stage as changed at `d5330ff`, which writes each round's endpoints and keeps each round's database, and the stages after it on r32's routed chip: its ECO database and final netlist are r31's byte for byte, its round reports locate round 1's misses (one SRAM hold check at -0.140 ns, and ten drivers over the fanout limit of 8 only by the antenna diodes of the round's own antenna repair), and the four-state check as changed after the release passed on that final netlist with `mbist_fail` at 0; its sign-off was stopped after its `ir` check when the machine ended every run ([run record r33](runs/r33_eco_rounds.rst)).
-r34 then ran sign-off and the own checks again on r33's databases, in the same build folder (sign-off at `c916f5d`, own checks at `a7a1b0a`): SIGNOFF OPEN with 27 checks passed and only the pending `tool:` row open, the same 49 ports on a final database, every figure r31's, every own check passed and every bad input failed, with the view check's new corners' order (24 clock-to-output arcs fall from slow to typical to fast) and the new rebuffer chain count, and the held-register check of `5861b89` passed on the same final and placed databases ([run record r34](runs/r34_signoff.rst)).
+The table gives r35's figures for the mended RTL; release 1.0's are in its release notes and r31's record.
+Runs r32, r33 and r34 rebuilt release 1.0's layout from an empty build folder and judged it again, with the same databases and the same verdict as r31 ([runs table](runs/runs.rst)).
 
 **RTL freeze** was declared at the RTL of commit `a20ea96` (first full sign-off run, r11).
 Three changes after freeze, each for a miss of a layout run, are in the RTL now, none of them moving a cycle but the second: the fit control's decodes come from flops, one kept copy per consumer (`fe3af78`, for r19's worst path); each SRAM wrapper has a register stage for the BIST request, write data and returned word beside its macro, with `mbist_done` one cycle later (`03fb022`, for r19's slew misses on the BIST bus); and the solver's accumulate destination, multiplier issue and two loads are decoded a cycle early and registered (merged at `bc9ac3b`, for r22's solver misses).
-That RTL passes its testbench (twelve runs, `shot_cycles` 8,182, `dropped_shots` 0), 99.24% of lines and 98.32% of branches, the mutant check (three survivors, listed in the verification notes, section Mutants) and the four-state check.
+That RTL passed its testbench (twelve runs, `shot_cycles` 8,182, `dropped_shots` 0), 99.24% of lines and 98.32% of branches, the mutant check (three survivors) and the four-state check.
+The five mends after release 1.0 are further changes after freeze; with them the RTL passes the testbench's twelve runs, which now play seventeen cases (`shot_cycles` 8,182, `dropped_shots` 0), reaches 99.38% of lines and 98.49% of branches, and the mutant check catches 28 of 30 mutants and 19 of 20 in control logic, with three survivors that no pin can show (verification notes, sections Coverage and Mutants), and the four-state check passes (CI at `e62a484` and `839fbaa`, and sign-off r35).
 At freeze, 52% starting utilization (2.041 mm2 of cells and macros at the floorplan) gives a core of 1,981 um square and a die of 2,701 um by 2,701 um, 7.30 mm2; the locked limits hold that outline as a goal.
 
 The closure's path, run by run, is in [runs/runs.rst](runs/runs.rst) and the records beside it: r19, the first full pass, missed setup by 1.622 ns; r25s first met setup at sign-off, before its ECO; r29 (one `make signoff` from an empty build folder) met setup and hold at sign-off but failed `electrical` on one unbuffered BIST compare net, `routing` on 18,310 Min_Area markers (its ECO wrote its database after an extraction in the same session, which drops every patch of the router) and `drc` on six M2.b markers; the ECO stage then extracted in a process of its own with its scale reset (each extraction after the first in a session had come out 1/0.88 too high), buffered the drivers that its extracted wires still showed over their limits, and left to sign-off one test-clock hold check that the two-corner session misreads, and r30 passed every one of those checks; r31, the release run from an empty build folder, repeated r29's databases and r30's ECO byte for byte.
 
 Closed: the trial netlist; the first full pass (scan, clock tree, routing, GDS, sign-off in every mode, RTL freeze); timing closure to sign-off with no open item but the `tool:` row (r30, and r31 from an empty build folder); the power and test analyses, the hand-off views and the integration notes (r31); release 1.0 (`effc42a`, tag `v1.0`, release run r31, [release notes](doc/release_notes.rst)).
-Open: the pending `tool:` row, which only a corrected sign-off command can close; the size target, missed (pending row `wfp_chip:size:cells`); r32 without a sign-off verdict of its own (cut off in its ECO stage; r33 and r34 took its routed chip on to sign-off); and the weaknesses under Open below. The runs table is in [runs/runs.rst](runs/runs.rst).
+Open: the layout of the mended RTL, whose sign-off r35 failed on a cell left unconnected by the ECO stage (fixed in the flow, not yet run) and whose clock skew misses its target (r35); the pending `tool:` row, which only a corrected sign-off command can close; the size target, missed (pending row `wfp_chip:size:cells`); r32 without a sign-off verdict of its own (cut off in its ECO stage; r33 and r34 took its routed chip on to sign-off); and the weaknesses under Open below. The runs table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| shot of six components, ten sweeps, two lanes | at most 10,000 core cycles | 8,182 | sign-off r31 (RTL `bc9ac3b`) |
-| dropped shots at 10 kHz | 0 | 0 | sign-off r31 |
-| setup, slow corner | no negative slack in any mode | +0.202 ns in `mbist` (`u_capture.raw0_a_addr[3]` to `raw0_a_addr[2]`), +0.275 ns in `func` (`u_spi.request_address[5]` to `u_regs.read_data[9]`), `shift` +23.974 ns; r29 +0.125 ns, r19 -1.622 ns | sign-off r31; r29; r19 |
-| max slew, capacitance and fanout | within Liberty's limits | met at every corner in every mode (r29: one net at 2.628 ns for 2.507 ns; r19: 172 and 31 pins) | sign-off r31 |
-| hold, all corners | no negative slack | +0.030 ns at the fast corner (`u_fit_control.model0_b_addr[4]` to `model_bank0` `B_ADDR[4]`), +0.132 ns at the slow corner; removal and recovery met | sign-off r31 |
-| core clock insertion from the pad / skew | at most 3.5 ns / 0.6 ns | 3.098 ns / 0.555 ns over every `core_clk` sink on sign-off's slow-corner wires, SRAM clock pins included (PASS); r19 3.192 / 0.719 ns (FAIL) | own check on r31; r19 |
-| clock-pin slew, typical corner | at most 150 ps | 90.7 ps | sign-off r31 |
-| static IR drop per core rail | 1.6% at peak-load power (2% at 1.25 times) | 0.331% on VDD, 0.364% on VSS over the peak-load window; 0.413% and 0.454% at 1.25 times | sign-off `ir` and `make power-report` on r31 ([power report of r31](runs/r31_release/r31_power_report.txt)) |
-| electromigration | under 70% of the DC limit at 1.25 times the peak-load power | 36.14% at worst (a Metal1 rail segment of VDD) | own check on r31, peak window |
-| scan chains | eight, lengths within 10% | eight of 1,227 or 1,228 flops (9,823 scan flops), every chain shifting clean on the final netlist | own checks on r31 |
-| memory BIST on all eight macros | passes on the final netlist | passes (sign-off `gatesim`) | sign-off r31 |
-| DRC and LVS of the GDS | clean | clean: 591 rules with density, no marker; LVS 356,138 instances compared, no open or short; sign-off's `routing` has no open, short or rule violation; the kit's extra DRC rules left out and the I/O cells' own Pad.fR markers aside | sign-off r31 |
-| antenna | no net over the ratio | none | sign-off r31 |
-| power | | 123.8 mW over the workload's peak-load window (typical corner) | sign-off `power` on r31 |
+| shot of six components, ten sweeps, two lanes | at most 10,000 core cycles | 8,182 | sign-off r35 |
+| dropped shots at 10 kHz | 0 | 0 | sign-off r35 |
+| setup, slow corner | no negative slack in any mode | +0.136 ns in `func` and `mbist` (`filt_bank1.u_macro/A_DOUT[39]` to `filt_bank1.u_bist.read_data[39]`), `shift` +23.562 ns; r31 +0.202 ns, r19 -1.622 ns | sign-off r35; r31; r19 |
+| max slew, capacitance and fanout | within Liberty's limits | met at every corner in every mode | sign-off r35 |
+| hold, all corners | no negative slack | +0.012 ns at the fast corner (`frame_bank1.u_bist.macro_din[28]` to the macro's `A_BIST_DIN[28]`), +0.139 ns at the slow corner | sign-off r35 |
+| core clock insertion from the pad / skew | at most 3.5 ns / 0.6 ns | **skew missed**: 3.093 ns / 0.714 ns over every `core_clk` sink on sign-off's slow-corner wires, from `frame_bank1.u_bist`'s flops (2.379 ns) to `model_bank1.u_bist`'s (3.093 ns); r31 3.098 / 0.555 ns | own check on r35; r31 |
+| clock-pin slew, typical corner | at most 150 ps | 86.7 ps | sign-off r35 |
+| static IR drop per core rail | 1.6% at peak-load power (2% at 1.25 times) | 0.323% on VDD, 0.352% on VSS over the peak-load window; 0.403% and 0.440% at 1.25 times | sign-off `ir` and `make power-report` on r35 ([power report of r35](runs/r35_mends/r35_power_report.txt)) |
+| electromigration | under 70% of the DC limit at 1.25 times the peak-load power | 28.64% at worst (a Metal1 rail segment of VSS) | own check on r35, peak window |
+| scan chains | eight, lengths within 10% | eight of 1,233 or 1,234 flops, every chain shifting clean on the final netlist | own checks on r35 |
+| memory BIST on all eight macros | passes on the final netlist | passes (sign-off `gatesim`) | sign-off r35 |
+| DRC and LVS of the GDS | clean | clean: 591 rules with density, no marker; LVS 354,382 instances compared, no open or short; sign-off's `routing` has no open, short or rule violation; the kit's extra DRC rules left out | sign-off r35 |
+| antenna | no net over the ratio | none | sign-off r35 |
+| netlist structure | no undriven pin | **failed**: `wire36378.A` undriven, a buffer left by the ECO stage (fixed in the flow at `8803fca`, not yet run) | sign-off r35 |
+| power | | 123.3 mW over the workload's peak-load window (typical corner) | sign-off `power` on r35 |
 | die area | at most 7,296,000 um2 | 7,295,401 um2 (2,701 um square) | floorplan of every run since r08 |
-| cells | about 32,000 (sign-off's `size` allows 1.5 times, 48,000) | **missed**: 86,765 cells at synthesis, buffers and ties aside (sign-off's `size`; its `synth_cells` figure, 179,954, counts more), 60.57% utilization; 83,175 at freeze | sign-off r31 and own check; r01, r08, r19 |
+| cells | about 32,000 (sign-off's `size` allows 1.5 times, 48,000) | **missed**: 87,063 cells at synthesis, buffers and ties aside (sign-off's `size`), 60.80% utilization; 86,765 for release 1.0 | sign-off r35 and own check; r31 |
 
 ## Building and testing
 
@@ -57,7 +64,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests, the four-state check and its bad case, the proof that the dig pipeline stays in reset in `mbist` and its bad case (SymbiYosys), the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and placement of the whole chip with scan stitching and timing repair, the floorplan check, `signoff run --early` on the placed database, the scan-enable check under the `func` and `mbist` SDCs and the check that the `mbist` SDC's untimed registers are held in reset, both on the placed database, and each own check on its bad input.
-It took 27 to 39 minutes on this machine (r03 to r05); in fresh clones with an empty `HOME` through `.ci/run`, 34 minutes at `7f98d0a`, 22 minutes at `2e3aa62`, 20 minutes at `e2885d2`, 21 to 23 minutes at `a274991`, `ac035b2`, `cde90a9` and `d4bbed7`, 16 minutes at `d5d40a2` and `acd8b81`, 15 minutes at `fd13b24`, 18 minutes at `ac6d010` while the release run shared the machine, and on the machine of r32, while r32 ran, 27 minutes at `8a77c39`, 25 minutes at `b5f5c41` and 32 minutes at `a987ec8`, while r33 ran, 31 minutes at `d5330ff`, while r34 ran, 33 minutes at `a7a1b0a`, and after it 31 minutes at `5861b89`.
+It took 27 to 39 minutes on this machine (r03 to r05); in fresh clones with an empty `HOME` through `.ci/run`, 34 minutes at `7f98d0a`, 22 minutes at `2e3aa62`, 20 minutes at `e2885d2`, 21 to 23 minutes at `a274991`, `ac035b2`, `cde90a9` and `d4bbed7`, 16 minutes at `d5d40a2` and `acd8b81`, 15 minutes at `fd13b24`, 18 minutes at `ac6d010` while the release run shared the machine, and on the machine of r32, while r32 ran, 27 minutes at `8a77c39`, 25 minutes at `b5f5c41` and 32 minutes at `a987ec8`, while r33 ran, 31 minutes at `d5330ff`, while r34 ran, 33 minutes at `a7a1b0a`, and after it 31 minutes at `5861b89`; on a later machine, while r35 ran, 15 and 16 minutes at `e62a484` and `839fbaa`.
 
 `make final` runs every stage to the GDS with seal ring and fill, `make views` writes the hand-off views into `build/views/VARIANT` (GDS with seal ring and fill, LEF abstract with the 67 bond pads as pins, netlist with and without physical cells, DEF, SPEF and interface Liberty at the slow, typical and fast corners, the mode SDCs), and `make signoff` runs both, the whole sign-off and the project's own checks (clock insertion and skew, electromigration, utilization, signal layers, scan chains and shift simulation, four-state check on the final netlist, scan enables, registers held in `mbist`, views read back with their corners' order, rebuffer chains) with their bad inputs.
 In r19, on eight threads, the stages to the routed chip took 63 minutes, the ECO stage (`make eco`, repair on the extracted wires and a second routing) 75 minutes, the last stage and the views 11 minutes, the sign-off 61 minutes (LVS and DRC the longest, the kit's extra DRC rules left out as a release of this size does, after one of their single-threaded parts ran for over three hours on r11) and the own checks 17 minutes.
@@ -97,8 +104,9 @@ Sign-off r31, the release run, judged release 1.0 (SIGNOFF OPEN, only the pendin
 - Sign-off's `top_layer` item counts the 49 signal ports' TopMetal2 pins on their bond pads as routes above Metal5, a fault of the tool for a pad-ring chip, still so with signoff 1.6d on r31, on r32's global-route database, which holds no signal wire at all (run record r32), and on r34's final database (run record r34); `scripts/check_signal_layers.py` (`make check-signal-layers`) stands in and passes on r31 and r34.
 - The fill-coupling measurement chooses its paths on the slow corner's wires as sign-off scales them and, inside r31's command, bounds the fill's coupling on the 50 longest nets of the 54 paths within 0.5 ns of failing at 293.1 fF, at most 26.53% of one net's capacitance (`net35532`); that bound is a measurement, not a limit of the specification. The extraction itself does not see the fill, and Metal2 and GatPoly fill lie within 1.5 points of their minimum densities (r19 fill).
 - The hold repair under the flow's SDC pads a register's whole fanout where only its scan link needs the delay: `u_spi.request_address[5]` drives `u_regs` through three `sg13g2_dlygate4sd3_1` (2.0 ns slow) for a link to `u_capture.shot_skip_count[0]/SCD` that needs about 0.03 ns of them (run record r29). That crossing is r31's worst `func` path at sign-off (+0.275 ns), as it was r30's. The cause, the two-corner session's test-clock latency behind the root muxes, is still in the flow's SDC before the ECO; the ECO now leaves one such check (`spi_mosi`) to sign-off.
-- The ECO stage's second round exists for one SRAM hold check and for fanout counted on antenna diodes: since `d5330ff` each round writes its endpoints and keeps its database, and r33's round 1 (the same lines as r30's and r31's) had its hold -0.140 ns at one pin, `frame_bank1.u_macro/A_DIN[27]` at the slow corner (the macro's hold time 0.94 ns), and its 10 misses were all fanout over 8 on drivers that carry 1 to 12 antenna diodes from the round's own antenna repair, none of them over 8 without its diodes (run record r33). Neither the antenna repair nor the fanout repair is told of the other, so each ECO takes a second round for it; not changed. The split of clock buffers over 8 loads counts the diodes too (`wire34014`: three SRAM clock pins and 10 diodes, split in r29's and r33's round 2); and the stage takes no `rebuffer` chains out after its setup repair (r29's worst path ran through 14): on the released layout (r34, `make rebuffer-chains`) 157 `rebuffer` cells form 126 chains, the longest of 7, none of sign-off's reported setup paths runs through one, and the worst path through the head of each of the four longest has +0.41 to +0.83 ns against the chip's +0.275 ns, so they do not limit it, but they stay in.
-- `GRT-0703` stopped r28's ECO inside its setup repair; the stage now keeps the repair's changes and goes on (`fd62af8`); no run since has met the error, so whether the caught error leaves a sound round is not known.
+- The ECO stage's second round exists for one SRAM hold check and for fanout counted on antenna diodes: since `d5330ff` each round writes its endpoints and keeps its database, and r33's round 1 (the same lines as r30's and r31's) had its hold -0.140 ns at one pin, `frame_bank1.u_macro/A_DIN[27]` at the slow corner (the macro's hold time 0.94 ns), and its 10 misses were all fanout over 8 on drivers that carry 1 to 12 antenna diodes from the round's own antenna repair, none of them over 8 without its diodes (run record r33). Neither the antenna repair nor the fanout repair is told of the other, so each ECO takes a second round for it; not changed. The split of clock buffers over 8 loads counts the diodes too (`wire34014`: three SRAM clock pins and 10 diodes, split in r29's and r33's round 2); and the stage takes no `rebuffer` chains out after its setup repair (r29's worst path ran through 14): on the released layout (r34, `make rebuffer-chains`) 157 `rebuffer` cells form 126 chains, the longest of 7, none of sign-off's reported setup paths runs through one, and the worst path through the head of each of the four longest has +0.41 to +0.83 ns against the chip's +0.275 ns, so they do not limit it, but they stay in; on r35's layout 268 `rebuffer` cells form 171 chains, the longest of 39, again on none of the reported setup paths. r35's ECO took three rounds, rounds 1 and 2 leaving hold misses at `frame_bank1`'s write data again (-0.102 and -0.075 ns on its own extraction).
+- `GRT-0703` stopped the setup repair of r28's ECO and of r35's second round; the stage keeps the repair's changes and goes on (`fd62af8`), and r35 showed that this can leave a buffer that the repair had disconnected and not deleted (`wire36378`, sign-off's `structure` failed on it). Since `8803fca` the stage removes any cell that the stopped repair leaves with no net on a signal pin; no run has taken that change yet.
+- r35's clock tree has 0.714 ns of skew over the `core_clk` sinks, over the 0.6 ns target, between the BIST register stages of `frame_bank1` (2.379 ns) and `model_bank1` (3.093 ns), both behind clock gates that only the BIST opens; release 1.0's tree had 0.555 ns (r31). Not mended yet; the fix lies in the clock-tree stage.
 - Only the raw banks' BIST stages and their capture read registers are fenced beside their pins (60.5 um at most, r29); the strip banks' stages stand up to 283.5 um from their pins (`filt_bank0`). Fencing all eight (r28a) congested global route over both SRAM strips; the strip banks' reads have not limited timing since the BIST stage went in.
 - The estimates at global route match the extraction at the median within 5% (review case F1) but not path by path (p10 to p90 0.96 to 1.14 on r21); r29 passed the global-route gate at -0.049 ns.
 - The kit's own standard-cell view (revision 0.1.4) is slower than the flow platform's copy (0.1.3), which the flow and sign-off read: on r31's final database with sign-off's parasitics setup reads -0.039 ns at the slow corner (2 endpoints in `gen_lane[0]`, -0.045 ns in all) against +0.202 ns (`mbist`) and +0.275 ns (`func`), and hold stays met (+0.006 ns at the fast corner) ([kit view of r31](runs/r31_release/kit_view/kit_view.txt), as on r30); r29 read -0.090 ns (6 endpoints) there. The chip is signed off on the platform's view, as the flow and sign-off read it.
