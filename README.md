@@ -10,6 +10,7 @@ It is a standalone chip on IHP SG13G2: 67 pads, eight SRAM macros and about 87,0
 
 **The RTL on `main` holds five mends made after release 1.0** (merges `e440a9c` and `c6e6ec0`, their cases merged at `e62a484`): the dig side loads `CONTROL.enable`, `CONTROL.track`, `GATE_DELAY` and `DIG_LATENCY` when it leaves reset, so that a configuration written before `dig_clk` runs is not lost; a `laser_fire` pulse that is already high when the dig side leaves reset is no fire; the tracker's measurement passes its remainder unsigned, so gate delays up to 65,535 give the right range; the search returns to delay 0 in hops of `FIRE_PERIOD` - 544 after each ascent, so that no gate of a pass is suppressed and one pass covers every range of the fire interval (specification, section Range-gate tracker); and an SPI request made while the core registers wait in reset is dropped.
 Each mend has a bench case that fails on release 1.0's RTL and passes on the mended RTL, and the bench keeps twelve runs by playing the new cases as second cases of existing runs (verification notes, section Testbench).
+
 **r35 laid the mended RTL out again** from an empty build folder (a clean worktree of `c6e6ec0`, `make final views` on eight threads, 4 h 7 min), and sign-off and the own checks ran on it at `839fbaa`, whose stage keys are the same ([run record r35](runs/r35_mends.rst)).
 Its sign-off is **SIGNOFF FAIL** on one check: `structure` finds the input of one buffer, `wire36378`, undriven, a cell that the ECO stage's second round disconnected and kept when its setup repair stopped with `GRT-0703`.
 The other checks passed (25, setup and hold in every mode and corner, DRC with density, LVS, antenna, IR, power, equivalence, the gate-level bench and BIST among them) or are open only on their pending rows (`routing`'s `top_layer`, a fault of the tool, and `size`, a missed target).
@@ -29,7 +30,7 @@ Runs r32, r33 and r34 rebuilt release 1.0's layout from an empty build folder an
 **RTL freeze** was declared at the RTL of commit `a20ea96` (first full sign-off run, r11).
 Three changes after freeze, each for a miss of a layout run, are in the RTL now, none of them moving a cycle but the second: the fit control's decodes come from flops, one kept copy per consumer (`fe3af78`, for r19's worst path); each SRAM wrapper has a register stage for the BIST request, write data and returned word beside its macro, with `mbist_done` one cycle later (`03fb022`, for r19's slew misses on the BIST bus); and the solver's accumulate destination, multiplier issue and two loads are decoded a cycle early and registered (merged at `bc9ac3b`, for r22's solver misses).
 That RTL passed its testbench (twelve runs, `shot_cycles` 8,182, `dropped_shots` 0), 99.24% of lines and 98.32% of branches, the mutant check (three survivors) and the four-state check.
-The five mends after release 1.0 are further changes after freeze; with them the RTL passes the testbench's twelve runs, which now play seventeen cases (`shot_cycles` 8,182, `dropped_shots` 0), reaches 99.38% of lines and 98.49% of branches, and the mutant check catches 28 of 30 mutants and 19 of 20 in control logic, with three survivors that no pin can show (verification notes, sections Coverage and Mutants), and the four-state check passes (CI at `e62a484` and `839fbaa`, and sign-off r35).
+The five mends after release 1.0 are further changes after freeze; with them the RTL passes the testbench's twelve runs, which now play seventeen cases (`shot_cycles` 8,182, `dropped_shots` 0), reaches 99.38% of lines and 98.49% of branches, and the mutant check catches 28 of 30 mutants and 19 of 20 in control logic, with three survivors listed with their reasons (verification notes, sections Coverage and Mutants), and the four-state check passes (CI at `e62a484` and `839fbaa`, and sign-off r35).
 At freeze, 52% starting utilization (2.041 mm2 of cells and macros at the floorplan) gives a core of 1,981 um square and a die of 2,701 um by 2,701 um, 7.30 mm2; the locked limits hold that outline as a goal.
 
 The closure's path, run by run, is in [runs/runs.rst](runs/runs.rst) and the records beside it: r19, the first full pass, missed setup by 1.622 ns; r25s first met setup at sign-off, before its ECO; r29 (one `make signoff` from an empty build folder) met setup and hold at sign-off but failed `electrical` on one unbuffered BIST compare net, `routing` on 18,310 Min_Area markers (its ECO wrote its database after an extraction in the same session, which drops every patch of the router) and `drc` on six M2.b markers; the ECO stage then extracted in a process of its own with its scale reset (each extraction after the first in a session had come out 1/0.88 too high), buffered the drivers that its extracted wires still showed over their limits, and left to sign-off one test-clock hold check that the two-corner session misreads, and r30 passed every one of those checks; r31, the release run from an empty build folder, repeated r29's databases and r30's ECO byte for byte.
@@ -106,6 +107,7 @@ Sign-off r31, the release run, judged release 1.0 (SIGNOFF OPEN, only the pendin
 - The hold repair under the flow's SDC pads a register's whole fanout where only its scan link needs the delay: `u_spi.request_address[5]` drives `u_regs` through three `sg13g2_dlygate4sd3_1` (2.0 ns slow) for a link to `u_capture.shot_skip_count[0]/SCD` that needs about 0.03 ns of them (run record r29). That crossing is r31's worst `func` path at sign-off (+0.275 ns), as it was r30's. The cause, the two-corner session's test-clock latency behind the root muxes, is still in the flow's SDC before the ECO; the ECO now leaves one such check (`spi_mosi`) to sign-off.
 - The ECO stage's second round exists for one SRAM hold check and for fanout counted on antenna diodes: since `d5330ff` each round writes its endpoints and keeps its database, and r33's round 1 (the same lines as r30's and r31's) had its hold -0.140 ns at one pin, `frame_bank1.u_macro/A_DIN[27]` at the slow corner (the macro's hold time 0.94 ns), and its 10 misses were all fanout over 8 on drivers that carry 1 to 12 antenna diodes from the round's own antenna repair, none of them over 8 without its diodes (run record r33). Neither the antenna repair nor the fanout repair is told of the other, so each ECO takes a second round for it; not changed. The split of clock buffers over 8 loads counts the diodes too (`wire34014`: three SRAM clock pins and 10 diodes, split in r29's and r33's round 2); and the stage takes no `rebuffer` chains out after its setup repair (r29's worst path ran through 14): on the released layout (r34, `make rebuffer-chains`) 157 `rebuffer` cells form 126 chains, the longest of 7, none of sign-off's reported setup paths runs through one, and the worst path through the head of each of the four longest has +0.41 to +0.83 ns against the chip's +0.275 ns, so they do not limit it, but they stay in; on r35's layout 268 `rebuffer` cells form 171 chains, the longest of 39, again on none of the reported setup paths. r35's ECO took three rounds, rounds 1 and 2 leaving hold misses at `frame_bank1`'s write data again (-0.102 and -0.075 ns on its own extraction).
 - `GRT-0703` stopped the setup repair of r28's ECO and of r35's second round; the stage keeps the repair's changes and goes on (`fd62af8`), and r35 showed that this can leave a buffer that the repair had disconnected and not deleted (`wire36378`, sign-off's `structure` failed on it). Since `8803fca` the stage removes any cell that the stopped repair leaves with no net on a signal pin; no run has taken that change yet.
+- The pad table (`doc/pads.rst`) and the interface timing at the pins in the integration notes are generated from r31's final database, of release 1.0's layout, and were not regenerated from r35's; nor was the timing with the kit's 0.1.4 cell view run on r35.
 - r35's clock tree has 0.714 ns of skew over the `core_clk` sinks, over the 0.6 ns target, between the BIST register stages of `frame_bank1` (2.379 ns) and `model_bank1` (3.093 ns), both behind clock gates that only the BIST opens; release 1.0's tree had 0.555 ns (r31). Not mended yet; the fix lies in the clock-tree stage.
 - Only the raw banks' BIST stages and their capture read registers are fenced beside their pins (60.5 um at most, r29); the strip banks' stages stand up to 283.5 um from their pins (`filt_bank0`). Fencing all eight (r28a) congested global route over both SRAM strips; the strip banks' reads have not limited timing since the BIST stage went in.
 - The estimates at global route match the extraction at the median within 5% (review case F1) but not path by path (p10 to p90 0.96 to 1.14 on r21); r29 passed the global-route gate at -0.049 ns.
