@@ -16,6 +16,7 @@ Its sign-off is **SIGNOFF FAIL** on one check: `structure` finds the input of on
 The other checks passed (25, setup and hold in every mode and corner, DRC with density, LVS, antenna, IR, power, equivalence, the gate-level bench and BIST among them) or are open only on their pending rows (`routing`'s `top_layer`, a fault of the tool, and `size`, a missed target).
 Of the own checks, the clock tree misses the skew target (0.714 ns against 0.6 ns, between two BIST register stages) and every other passed.
 Since `8803fca` the ECO stage removes a cell that a stopped repair leaves unconnected; that changes the stage's key, and no run has taken it yet, so the mends' layout is not yet judged without that fault, and the clock skew is not yet mended.
+r36, the ECO stage of `8803fca` and the stages after it on r35's routed chip, was started in r35's build folder at 07:36 UTC and had not finished at this commit.
 
 **Release 1.0 is commit `effc42a`**, tagged `v1.0` where the repository keeps its tags ([release notes](doc/release_notes.rst)).
 Its release run, r31, was one `make signoff SIGNOFF_ARGS="-j 8 --record"` on eight threads in a clean clone of `effc42a` with an empty build folder, with nothing run by hand, 5 h 25 min from synthesis to the last own check ([run record r31](runs/r31_release.rst)).
