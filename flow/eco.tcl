@@ -16,6 +16,7 @@ source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] clock_buffers.tcl]
 source [file join [file dirname [info script]] eco_drv.tcl]
 source [file join [file dirname [info script]] eco_report.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 # spi_mosi against the SPI root's test clock: with both corners loaded, this timer gives the test
 # clocks behind the root muxes the slow corner's trunk latency at the fast corner as well (the flow
@@ -60,6 +61,15 @@ proc eco_round {round} {
   # kept, and the global router's incremental mode routes again only the nets that the repair changes
   remove_fillers
   global_route -start_incremental
+
+  # the first round balances the clock gates on the slow corner's extracted wires, read with no
+  # estimate so that a resized tree buffer is timed on them exactly (flow/eco_clock.tcl); the repair
+  # below reads them again over its estimates
+  if {$round == 1} {
+    read_spef -corner slow ${::eco_spef}_slow.spef
+    report_clock_gate_arrivals core_clk "eco clock before round 1"
+    balance_routed_clock_gates core_clk 0.2 {sg13g2_buf_8 sg13g2_buf_4} 50
+  }
 
   # the nets that the repair makes have no extracted wires, and without an estimate they read as
   # wireless: r25's second round drove 344 and 331 fF, over 300, from two sg13g2_buf_1 that its fanout
@@ -119,11 +129,11 @@ proc eco_round {round} {
   }
   unset_dont_touch [get_cells *.scan_out_driver_*]
 
-  # only the new and resized cells move
+  # only the new, resized and moved cells move
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [dict get $places $name] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -257,6 +267,7 @@ for {set round 1} {1} {incr round} {
   puts "eco after round $round: worst setup slack [format %.3f [expr {$setup * 1e9}]] ns, worst hold slack\
     [format %.3f [expr {$hold * 1e9}]] ns, $drv slew, capacitance and fanout misses"
   eco_round_report $round
+  report_clock_gate_arrivals core_clk "eco clock after round $round"
   if {($setup >= 0 && $hold >= 0 && $drv == 0) || $round == 3} {
     break
   }

@@ -28,7 +28,7 @@ ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/config_route.mk flow/grt_pre.tcl f
 # those on SRAM and pad pins (touched, which fails on this kit's routed database: run record r27)
 ECO_REROUTE ?= all
 export ECO_REROUTE
-ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_REROUTE),flow/eco.tcl flow/eco_drv.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_apart.tcl scripts/spef_split_nets.py)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_REROUTE),flow/eco.tcl flow/eco_clock.tcl flow/eco_drv.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_apart.tcl scripts/spef_split_nets.py)
 FINAL_KEY := $(call stage_key,$(ECO_KEY),flow/flow.mk flow/fill.py flow/def_nets.py)
 
 .PHONY: synth floorplan place cts route final views eco place-timing place-image place-early \
