@@ -29,9 +29,10 @@ ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/config_route.mk flow/grt_pre.tcl f
 ECO_REROUTE ?= all
 export ECO_REROUTE
 ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_REROUTE),flow/eco.tcl flow/eco_clock.tcl flow/eco_drv.tcl flow/eco_report.tcl flow/extract.tcl flow/extract_apart.tcl scripts/spef_split_nets.py)
-FINAL_KEY := $(call stage_key,$(ECO_KEY),flow/flow.mk flow/fill.py flow/def_nets.py)
+FANOUT_KEY := $(call stage_key,$(ECO_KEY),flow/eco_fanout.tcl)
+FINAL_KEY := $(call stage_key,$(FANOUT_KEY),flow/flow.mk flow/fill.py flow/def_nets.py)
 
-.PHONY: synth floorplan place cts route final views eco place-timing place-image place-early \
+.PHONY: synth floorplan place cts route final views eco fanout place-timing place-image place-early \
   check-floorplan check-floorplan-bad
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
@@ -40,6 +41,7 @@ place: $(STAMPS)/place-$(PLACE_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
 eco: $(STAMPS)/eco-$(ECO_KEY)
+fanout: $(STAMPS)/fanout-$(FANOUT_KEY)
 final: $(STAMPS)/final-$(FINAL_KEY)
 
 $(STAMPS)/synth-$(SYNTH_KEY):
@@ -92,10 +94,19 @@ $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(STAGE_TIMING) RUN_LOG_NAME_STEM=5_4_timing REPORT_STAGE=5_4_eco
 	touch $@
 
+# the ECO stage's last fanout misses, mended on its database (flow/eco_fanout.tcl); the result
+# becomes the routed database that the last stage reads
+$(STAMPS)/fanout-$(FANOUT_KEY): $(STAMPS)/eco-$(ECO_KEY)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fanout.tcl RUN_LOG_NAME_STEM=5_5_fanout
+	cp $(FLOW_RESULTS)/5_5_fanout.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_5_fanout.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(STAGE_TIMING) RUN_LOG_NAME_STEM=5_5_timing REPORT_STAGE=5_5_fanout
+	touch $@
+
 # the final database and reports, the GDS with the kit's seal ring, then every fill layer in the
 # GDS's top cell, since the flow's own metal fill left Metal1 and Metal2 under their minimum (r11);
 # the fill keeps its distance from the signal wires of the final DEF
-$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
+$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/fanout-$(FANOUT_KEY)
 	$(ORFS) do-finish
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
@@ -159,4 +170,4 @@ write-views:
 # the stage keys, for a look at which stage a change reruns
 print-keys:
 	@echo synth-$(SYNTH_KEY) floorplan-$(FLOORPLAN_KEY) place-$(PLACE_KEY) cts-$(CTS_KEY) \
-	  route-$(ROUTE_KEY) eco-$(ECO_KEY) final-$(FINAL_KEY)
+	  route-$(ROUTE_KEY) eco-$(ECO_KEY) fanout-$(FANOUT_KEY) final-$(FINAL_KEY)
