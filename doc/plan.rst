@@ -865,10 +865,16 @@ The wires are extracted, and ``repair_design`` and ``repair_timing`` mend slew, 
 The kit's extraction rules are nominal only; as sign-off does, the slow corner takes the extracted capacitance times 1.12 and the fast corner times 0.88 (``flow/extract.tcl``), since on r19's routed chip the nominal wires read -0.893 ns where sign-off read -1.622 ns, and the scaled ones -1.62 ns.
 The design repair holds every driver to 30% of its Liberty capacitance limit (0.09 pF at drive 1), which buffers the long nets before the second routing, and the timing repair aims at 0.2 ns of setup margin, since r19's second routing lost 0.7 ns against the repair's estimate on the first routes; no sign-off run has judged these two settings yet.
 Ahead of that repair, each group of flops (at most eight, within 60 um) that the tree builder hung on a branch net more than 200 um from the branch's buffer gets an ``sg13g2_buf_4`` beside it, so that their clock pins see a short wire (``flow/clock_buffers.tcl``): r19's tree left 30 such flops, up to 1,334 um away, and the longest wire gave a clock-pin slew of 607 ps at the typical corner with placement estimates, for 150 ps.
-Only new and resized cells are legalized.
+In the first round, ahead of its repair, the clock gates are balanced again on the slow corner's extracted wires (``flow/eco_clock.tcl``), since the tree stage balances them on placement estimates, which on r35's routed chip read the BIST stages' arrivals in another order than the wires did: ``frame_bank1``'s stage registers came at 2.379 ns and ``model_bank1``'s at up to 3.093 ns on sign-off's slow-corner wires, and the skew over every ``core_clk`` sink read 0.714 ns.
+A gate whose registers' mean arrival is more than 0.2 ns ahead of the median of all registers has the tree buffer that it drives resized down, through ``sg13g2_buf_8`` and ``sg13g2_buf_4``, until the mean is within 0.2 ns; since resizing keeps the extracted wires, each step is timed on them exactly (r36: ``frame_bank1``'s from ``sg13g2_buf_16`` to ``sg13g2_buf_4``, mean 2.523 to 2.704 ns with the SDC's derates, median 2.865 ns).
+A gate's tree buffer more than 50 um from the gate moves beside it, so that the gate, of drive 1, drives a short net and the buffer the long one (r36: ``model_bank1``'s, 239 um away, whose registers' mean read 3.249 ns); the effect of the move is seen only on the round's own extraction.
+Each round then reports every gate's arrivals on its own extraction.
+Only new, resized and moved cells are legalized.
 The chip is then routed again from global routing, with the filler in place, and up to three antenna rounds follow, each with the filler taken out so that a diode finds a free site.
 After each round the chip is extracted again; the round's ten worst setup and hold endpoints per clock group, its worst hold path and its slew, capacitance and fanout violators go to ``5_4_eco_roundN.rpt`` and the log, and its routed database stays as ``5_4_eco_roundN.odb`` (``flow/eco_report.tcl``), and a further round follows while a miss is left, at most three.
 An incremental route of only the changed nets does not serve here: the router reads its own extended wire ends on the off-grid pins of the SRAMs and pads as diagonal wires (DRT-1010), and with those nets cleared as well it started from 752,031 violations on r15's layout.
+The setup repair of a round can remove a buffer and hang its loads on the driver ahead of it, so the last round can end over Liberty's fanout limit of 8, which only a further round would mend (r36: ``place28392/X`` at 9 loads, an antenna diode among them, after round 3, whose repair had mended round 2's ``place28430/X`` at 10; sign-off's own ``max_fanout`` report on r36 lists it as violated, while its ``electrical`` check passed).
+A fanout stage therefore follows the ECO stage (``flow/eco_fanout.tcl``): each driver over the limit gets an ``sg13g2_buf_2`` for the loads over it, the buffer counted, taking the loads with the most setup slack (an antenna diode counts against the limit and stays on its net); every other cell stays where it is, and the chip is routed again as an ECO round routes it, with its antenna rounds, and extracted as sign-off scales it for the stage's figures.
 
 In ``mbist`` and ``shift`` the tester's inputs are timed against ``core_clk``, which reaches the scan inputs of the chain heads on ``dig_data`` and the reset pins behind ``rst_n`` about 2.5 ns after the data.
 The flow's SDC adds that view of ``dig_data``, ``spi_cs_n``, ``spi_mosi``, ``laser_fire`` and ``rst_n`` once the tree is built, so that these paths get their hold and removal delay.

@@ -3,13 +3,14 @@
 # Each ECO round repairs slew, capacitance and fanout first and setup after; the setup repair can
 # remove a buffer and hang its loads on the driver ahead of it, so a round can end with a driver over
 # Liberty's fanout limit of 8 that only the next round would mend. r36's third and last round ended
-# with place28392/X at 9 loads (its second round with place28430/X at 10), which sign-off's
-# electrical check counts. This stage finds every such driver on the ECO stage's database and gives
-# it a buffer for the loads over the limit, taking the loads with the most setup slack, so that the
-# driver keeps at most the limit, the buffer counted. Every other cell stays where it is, and the chip
-# is routed again as an ECO round routes it: every signal wire drawn again along the kept global
-# routes of the untouched nets, then up to three antenna rounds, then an extraction as sign-off
-# scales it, in a process of its own, on which the stage reports its figures.
+# with place28392/X at 9 loads, an antenna diode among them (its second round with place28430/X at
+# 10); sign-off's own max_fanout report listed it as violated, while its electrical check passed.
+# This stage finds every such driver on the ECO stage's database and gives it a buffer for the loads
+# over the limit, taking the loads with the most setup slack, so that the driver keeps at most the
+# limit, the buffer counted. Every other cell stays where it is, and the chip is routed again as an
+# ECO round routes it: every signal wire drawn again along the kept global routes of the untouched
+# nets, then up to three antenna rounds, then an extraction as sign-off scales it, in a process of
+# its own, on which the stage reports its figures.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 set_propagated_clock [all_clocks]
