@@ -149,7 +149,7 @@ Every fix below is in the specification; the last column names the test or run t
      - serious
      - Far registers become leaves of their own beside the old leaf, at the same depth; SRAM clock pins join one stage above the leaf instead of two, each behind a buffer of its own beside the leaf's driver; a clock gate whose registers run more than 0.15 ns early gets buffers ahead of it; the own check reads sign-off's slow-corner wires over every ``core_clk`` sink, SRAM clock pins included (r19 there: 3.192 ns, 0.719 ns).
      - ``make check-clock-tree`` after sign-off
-     - in part: r21 reads 3.178 ns and 0.689 ns over every sink (r19: 3.192, 0.719 on sign-off's wires), four BIST read registers behind the capture gate earliest at 2.490 ns, the rest within 0.571 ns; r22 moves those registers behind gates of their own. The SRAM clock pins now have a buffer each beside the leaf's driver, since hanging them on the leaves' input nets stretched those nets over the macros and made their leaves the latest sinks (r22 at global route: 3.684 ns against a median of 3.205 ns); r25 at the tree stage: registers 3.121 ns / 0.373 ns, SRAM clock pins 2.785 to 2.940 ns (placement parasitics); on r25s's routed database, on sign-off's slow-corner wires, insertion 3.065 ns and skew 0.584 ns over every ``core_clk`` sink: PASS, before the ECO (which adds hold buffers, not clock buffers); far SRAM clock pins now become leaves of their own as far registers do (r29: ``frame_bank0``'s ``B_BIST_CLK``, whose slew read 0.670 ns for 0.595 ns on r28n, and each raw bank's port A); on r29's final database, on sign-off's slow-corner wires, insertion 3.080 ns and skew 0.534 ns over every ``core_clk`` sink (own check PASS), clock-pin slew 89.5 ps and sign-off ``clocks`` passed, and ``frame_bank0``'s ``B_BIST_CLK`` met its slew limit; on r30's final database (the same tree, the ECO's hold buffers) 3.098 ns and 0.555 ns (PASS), clock-pin slew 90.7 ps
+     - in part: r21 reads 3.178 ns and 0.689 ns over every sink (r19: 3.192, 0.719 on sign-off's wires), four BIST read registers behind the capture gate earliest at 2.490 ns, the rest within 0.571 ns; r22 moves those registers behind gates of their own. The SRAM clock pins now have a buffer each beside the leaf's driver, since hanging them on the leaves' input nets stretched those nets over the macros and made their leaves the latest sinks (r22 at global route: 3.684 ns against a median of 3.205 ns); r25 at the tree stage: registers 3.121 ns / 0.373 ns, SRAM clock pins 2.785 to 2.940 ns (placement parasitics); on r25s's routed database, on sign-off's slow-corner wires, insertion 3.065 ns and skew 0.584 ns over every ``core_clk`` sink: PASS, before the ECO (which adds hold buffers, not clock buffers); far SRAM clock pins now become leaves of their own as far registers do (r29: ``frame_bank0``'s ``B_BIST_CLK``, whose slew read 0.670 ns for 0.595 ns on r28n, and each raw bank's port A); on r29's final database, on sign-off's slow-corner wires, insertion 3.080 ns and skew 0.534 ns over every ``core_clk`` sink (own check PASS), clock-pin slew 89.5 ps and sign-off ``clocks`` passed, and ``frame_bank0``'s ``B_BIST_CLK`` met its slew limit; on r30's final database (the same tree, the ECO's hold buffers) 3.098 ns and 0.555 ns (PASS), clock-pin slew 90.7 ps; on r35's layout of the mended RTL 3.093 ns and 0.714 ns (FAIL: ``frame_bank1``'s BIST stage at 2.379 ns, ``model_bank1``'s, whose gate drove its first tree buffer 239 um away, at 3.093 ns), so the ECO stage's first round now balances the clock gates again on the slow corner's extracted wires (``flow/eco_clock.tcl``), and r37 reads 2.970 ns and 0.471 ns (PASS), clock-pin slew 89.9 ps
    * - F6
      - The power window: sign-off averaged the whole workload, reset, configuration and search included.
      - moderate

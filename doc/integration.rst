@@ -40,9 +40,9 @@ The memories' array supply ``VDDARRAY!`` is tied to VDD inside the core.
 Supply currents
 ---------------
 
-The figures below come from sign-off's power and IR checks over the workload's peak-load window (twenty shots at 10 kHz with six-component fits, typical corner) on the final layout of r31, and from ``make power-report`` on that output (``runs/r31_release/r31_power_report.txt``).
-The chip draws 123.8 mW in the window, of which 107.1 mW (89.2 mA at 1.2 V) comes from VDD through the cells and macros and 16.7 mW is the pads' own power.
-The static drop at 1.25 times that power is 4.96 mV on VDD and 5.45 mV on VSS (0.413% and 0.454%), within 2% of the supply; at the window's power it is 0.331% and 0.364%, within the 1.6% of the specification.
+The figures below come from sign-off's power and IR checks over the workload's peak-load window (twenty shots at 10 kHz with six-component fits, typical corner) on the final layout of r37, and from ``make power-report`` on that output (``runs/r36_clock/r37_power_report.txt``).
+The chip draws 123.3 mW in the window, of which 106.6 mW (88.8 mA at 1.2 V) comes from VDD through the cells and macros and 16.7 mW is the pads' own power.
+The static drop at 1.25 times that power is 4.84 mV on VDD and 5.29 mV on VSS (0.403% and 0.440%), within 2% of the supply; at the window's power it is 0.323% and 0.352%, within the 1.6% of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -51,21 +51,21 @@ The static drop at 1.25 times that power is 4.96 mV on VDD and 5.45 mV on VSS (0
      - Current in the window
      - At 1.25 times
    * - ``pad_vdd_south_0``, ``_1``, ``_2``
-     - 18.3, 12.2, 16.2 mA
-     - 22.9, 15.3, 20.2 mA
+     - 18.2, 12.2, 16.1 mA
+     - 22.8, 15.2, 20.2 mA
    * - ``pad_vdd_north_0``, ``_1``, ``_2``
-     - 16.3, 11.2, 15.0 mA
-     - 20.4, 14.0, 18.8 mA
+     - 16.2, 11.1, 15.0 mA
+     - 20.3, 13.9, 18.7 mA
    * - ``pad_vss_south_0``, ``_1``, ``_2``
-     - 19.0, 13.2, 15.9 mA
-     - 23.8, 16.5, 19.9 mA
+     - 18.9, 13.2, 15.9 mA
+     - 23.7, 16.5, 19.8 mA
    * - ``pad_vss_north_0``, ``_1``, ``_2``
-     - 16.4, 10.9, 13.8 mA
-     - 20.5, 13.6, 17.3 mA
+     - 16.3, 10.8, 13.8 mA
+     - 20.4, 13.5, 17.2 mA
 
 The kit states no current rating for the core supply pads, so these currents are not judged against one.
-Every core supply pad is linked to its ring on the north and south edges (``make check-supply-links``, passed on r31), and each pad carries between 10.9 and 19.0 mA; on r19, whose links on those edges stopped short of the rings, the middle pads carried almost none and the drop at 1.25 times reached 1.48%.
-The worst electromigration figure at 1.25 times the window's power is 36.14% of the DC limit on a Metal1 rail segment of VDD, against 70% (own check on r31); the report gives each layer's worst segment and each cut layer's worst via.
+Every core supply pad is linked to its ring on the north and south edges (``make check-supply-links``, passed on r37), and each pad carries between 10.8 and 18.9 mA; on r19, whose links on those edges stopped short of the rings, the middle pads carried almost none and the drop at 1.25 times reached 1.48%.
+The worst electromigration figure at 1.25 times the window's power is 28.35% of the DC limit on a Metal1 rail segment of VSS, against 70% (own check on r37); the report gives each layer's worst segment and each cut layer's worst via.
 
 Clocks and modes
 ================
@@ -118,7 +118,7 @@ The figures include the SDC's 5% derates and its clock uncertainty, so they are 
 
 .. begin func timing, written by scripts/interface_timing.py
 
-Run r31: the final database with each corner's SPEF from the views and ``wfp_func.sdc``, one corner a session (``make interface-timing``).
+Run r37: the final database with each corner's SPEF from the views and ``wfp_func.sdc``, one corner a session (``make interface-timing``).
 Times are in ns at the pins, against the edge of the named clock at its own pin, with the SDC's derates, clock uncertainty and 10 pF loads.
 
 .. list-table::
@@ -133,81 +133,81 @@ Times are in ns at the pins, against the edge of the named clock at its own pin,
    * - ``dig_data[15:0]`` to ``dig_clk``
      - setup before the edge
      - at most 5.5
-     - 4.592
-     - 3.042
-     - 2.195
+     - 4.763
+     - 3.136
+     - 2.254
    * -
      - hold after the edge
      - at most 0
-     - -1.882
-     - -1.080
-     - -0.662
+     - -2.106
+     - -1.221
+     - -0.749
    * - ``out_data[15:0]`` and ``out_valid`` to ``out_clk``
      - earliest change after the edge
      - at least 0
-     - 1.108
-     - 0.465
-     - 0.154
+     - 1.349
+     - 0.645
+     - 0.290
    * -
      - latest change after the edge
      - at most 6
-     - 3.982
-     - 2.580
-     - 1.815
+     - 3.979
+     - 2.613
+     - 1.863
    * -
      - stable in each 10 ns period
      -
-     - 7.126
-     - 7.885
-     - 8.339
+     - 7.370
+     - 8.032
+     - 8.427
    * - ``dig_gate`` to ``out_clk``
      - earliest change after the edge
      - at least 0
-     - 1.565
-     - 0.775
-     - 0.376
+     - 1.482
+     - 0.713
+     - 0.328
    * -
      - latest change after the edge
      - at most 5
-     - 3.290
-     - 2.190
-     - 1.605
+     - 3.182
+     - 2.108
+     - 1.543
    * -
      - stable in each 10 ns period
      -
-     - 8.275
-     - 8.585
-     - 8.771
+     - 8.300
+     - 8.605
+     - 8.785
    * - ``spi_mosi`` and ``spi_cs_n`` to ``spi_sclk``
      - setup before the edge
      - at most 22
-     - 7.699
-     - 5.117
-     - 3.721
+     - 7.888
+     - 5.268
+     - 3.868
    * -
      - hold after the edge
      - at most 0
-     - -4.209
-     - -2.461
-     - -1.510
+     - -4.169
+     - -2.509
+     - -1.655
    * - ``spi_miso`` to ``spi_sclk``
      - earliest change after the edge
      - at least 0
-     - 6.998
-     - 4.127
-     - 2.722
+     - 7.013
+     - 4.141
+     - 2.727
    * -
      - latest change after the edge
      - at most 20
-     - 9.181
-     - 6.084
-     - 4.513
+     - 9.269
+     - 6.134
+     - 4.547
    * -
      - stable in each 40 ns period
      -
-     - 37.817
-     - 38.043
-     - 38.209
+     - 37.744
+     - 38.007
+     - 38.180
 
 .. end func timing
 
@@ -297,13 +297,13 @@ The data on ``dig_data[i]`` is taken at each rising edge of ``core_clk``, and ``
 ``out_data[15:8]``, ``out_valid`` and ``dig_gate`` show their own registers, which lie on chains, so they change while shifting.
 The chains are stitched by location: chain 0 takes the southmost band of flops and chain 7 the northmost, each running west to east in 40 um columns.
 ``python3 scripts/check_scan.py NETLIST --json FILE`` lists the flops of each chain from its input to its output, with the chain's length and whether it inverts.
-On the final netlist of r31 chain 0 holds 1,227 flops and chains 1 to 7 hold 1,228 (9,823 scan flops), and no chain inverts, so a flush of one chain length takes 1,228 edges, 49.1 us at 40 ns.
-The shift simulation of r31's final netlist passed three chain lengths of pseudo-random data through every chain (``make scan-shift``).
+On the final netlist of r37 chains 0, 1, 3, 4 and 6 hold 1,233 flops and chains 2, 5 and 7 hold 1,234 (9,867 scan flops), and no chain inverts, so a flush of one chain length takes 1,234 edges, 49.4 us at 40 ns.
+The shift simulation of r37's final netlist passed three chain lengths of pseudo-random data through every chain (``make scan-shift``).
 Timing at the tester's pins in the ``shift`` mode:
 
 .. begin shift timing, written by scripts/interface_timing.py
 
-Run r31: the final database with each corner's SPEF from the views and ``wfp_shift.sdc``, one corner a session (``make interface-timing``).
+Run r37: the final database with each corner's SPEF from the views and ``wfp_shift.sdc``, one corner a session (``make interface-timing``).
 Times are in ns at the pins, against the edge of the named clock at its own pin, with the SDC's derates, clock uncertainty and 10 pF loads.
 
 .. list-table::
@@ -318,33 +318,33 @@ Times are in ns at the pins, against the edge of the named clock at its own pin,
    * - chain inputs ``dig_data[7:0]`` to ``core_clk``
      - setup before the edge
      - at most 30
-     - 4.338
-     - 2.799
-     - 1.973
+     - 4.550
+     - 2.946
+     - 2.081
    * -
      - hold after the edge
      - at most 0
-     - -1.074
-     - -0.536
-     - -0.256
+     - -1.365
+     - -0.685
+     - -0.344
    * - chain outputs ``out_data[7:0]`` to ``core_clk``
      - earliest change after the edge
      - at least 0
-     - 8.075
-     - 4.856
-     - 3.258
+     - 7.908
+     - 4.736
+     - 3.158
    * -
      - latest change after the edge
      - at most 30
-     - 10.168
-     - 6.451
-     - 4.548
+     - 10.348
+     - 6.539
+     - 4.585
    * -
      - stable in each 40 ns period
      -
-     - 37.907
-     - 38.405
-     - 38.710
+     - 37.560
+     - 38.197
+     - 38.573
 
 .. end shift timing
 
@@ -367,7 +367,7 @@ Four-state check
 
 The four-state check (Icarus) starts every register unknown, holds ``rst_n`` low for 8 ``dig_clk`` cycles and then, from 8 cycles after its release, checks 1 ns after every ``dig_clk`` edge for 2,048 cycles that ``dig_gate``, ``out_valid``, ``out_clk``, ``mbist_done``, ``mbist_fail``, ``irq``, ``out_data`` and, while ``spi_cs_n`` is high, ``spi_miso`` are never unknown.
 In ``mbist`` it follows the BIST to its end and fails unless ``mbist_done`` ends high and ``mbist_fail`` low; on the final netlist the kit's flip-flop and latch models are given a ``Q`` delay of 50 ps, without which the zero-delay simulation races at five macros (verification notes, section Four-state check on the final netlist).
-On release 1.0's final netlist (read in r33, the same file as r31's) it passes in ``func`` and ``mbist``, the BIST ending with ``mbist_done`` at 1 and ``mbist_fail`` at 0.
+On release 1.0's final netlist (read in r33, the same file as r31's) and on r37's it passes in ``func`` and ``mbist``, the BIST ending with ``mbist_done`` at 1 and ``mbist_fail`` at 0.
 It runs in ``func``, ``mbist`` and ``shift`` on the RTL, where ``shift`` leaves out ``out_data[7:0]``, and in ``func`` and ``mbist`` on the final netlist, where every output register carries chain data in ``shift``.
 So in ``func`` and ``mbist`` a tester can compare every output from 8 ``dig_clk`` cycles after the release of ``rst_n``.
 It does not cover SPI traffic, the data on the input bus, or any internal state that does not reach these outputs.
@@ -376,4 +376,4 @@ Power and open items
 ====================
 
 The power at the workload, the static IR drop and the electromigration figures are in the table of targets of the project overview (Utreran-WFP, section Status), each with its run.
-Release 1.0 (release notes) is SIGNOFF OPEN in its release run r31, with the sign-off configuration's one pending row, a fault of the tool, open; only SIGNOFF PASS is signed off, so the chip is not signed off by the command's verdict. The section Open of the project overview lists the known weaknesses and the items still open.
+Release 1.0 (release notes) is SIGNOFF OPEN in its release run r31, with the sign-off configuration's one pending row, a fault of the tool, open; the layout of the RTL with the five mends after release 1.0 is SIGNOFF OPEN in r37, with that row and the missed size target open. Only SIGNOFF PASS is signed off, so the chip is not signed off by the command's verdict. The section Open of the project overview lists the known weaknesses and the items still open.

@@ -438,3 +438,23 @@ Timing is at the slow corner with 5% OCV and the specification's uncertainty, on
      - sign-off: DRC with density and LVS clean, no routing rule violation
      -
      - 87,063
+   * - r36
+     - as r35; the ECO stage and the stages after it on r35's routed chip at ``4941584``, with the unconnected-cell removal and the clock gate balance in the ECO's first round, eight threads; sign-off and the clock check
+     - SIGNOFF OPEN: 26 passed, ``size`` and ``routing`` open on their pending rows; clock skew 0.484 ns (own check); the ECO's last round left one driver at 9 loads
+     - sign-off +0.202 (``func`` and ``mbist``)
+     -
+     - ECO rounds -0.153, met, met; sign-off +0.024 (fast), +0.074 (slow)
+     - as r29
+     - sign-off: DRC with density and LVS clean, no routing rule violation
+     -
+     - 87,063
+   * - r37
+     - as r35; the fanout stage of ``cd790ee`` and the stages after it on r36's ECO result, eight threads; sign-off, own checks and the generated tables
+     - SIGNOFF OPEN: 26 passed, ``size`` and ``routing`` open on their pending rows; every own check passed, clock skew 0.471 ns
+     - sign-off +0.216 (``func`` and ``mbist``)
+     -
+     - fanout stage met; sign-off +0.022 (fast), +0.075 (slow)
+     - as r29
+     - sign-off: DRC with density and LVS clean, no routing rule violation
+     -
+     - 87,063
