@@ -66,7 +66,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests, the four-state check and its bad case, the proof that the dig pipeline stays in reset in `mbist` and its bad case (SymbiYosys), the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, synthesis, floorplan and placement of the whole chip with scan stitching and timing repair, the floorplan check, `signoff run --early` on the placed database, the scan-enable check under the `func` and `mbist` SDCs and the check that the `mbist` SDC's untimed registers are held in reset, both on the placed database, and each own check on its bad input.
-It took 27 to 39 minutes on this machine (r03 to r05); in fresh clones with an empty `HOME` through `.ci/run`, 34 minutes at `7f98d0a`, 22 minutes at `2e3aa62`, 20 minutes at `e2885d2`, 21 to 23 minutes at `a274991`, `ac035b2`, `cde90a9` and `d4bbed7`, 16 minutes at `d5d40a2` and `acd8b81`, 15 minutes at `fd13b24`, 18 minutes at `ac6d010` while the release run shared the machine, and on the machine of r32, while r32 ran, 27 minutes at `8a77c39`, 25 minutes at `b5f5c41` and 32 minutes at `a987ec8`, while r33 ran, 31 minutes at `d5330ff`, while r34 ran, 33 minutes at `a7a1b0a`, and after it 31 minutes at `5861b89`; on a later machine, while r35 ran, 15 and 16 minutes at `e62a484` and `839fbaa`.
+It took 27 to 39 minutes on this machine (r03 to r05); in fresh clones with an empty `HOME` through `.ci/run`, 34 minutes at `7f98d0a`, 22 minutes at `2e3aa62`, 20 minutes at `e2885d2`, 21 to 23 minutes at `a274991`, `ac035b2`, `cde90a9` and `d4bbed7`, 16 minutes at `d5d40a2` and `acd8b81`, 15 minutes at `fd13b24`, 18 minutes at `ac6d010` while the release run shared the machine, and on the machine of r32, while r32 ran, 27 minutes at `8a77c39`, 25 minutes at `b5f5c41` and 32 minutes at `a987ec8`, while r33 ran, 31 minutes at `d5330ff`, while r34 ran, 33 minutes at `a7a1b0a`, and after it 31 minutes at `5861b89`; on a later machine, while r35 ran, 15 and 16 minutes at `e62a484` and `839fbaa`, and while r37's own checks ran, 13 minutes at `7dc3f8d`.
 
 `make final` runs every stage to the GDS with seal ring and fill, `make views` writes the hand-off views into `build/views/VARIANT` (GDS with seal ring and fill, LEF abstract with the 67 bond pads as pins, netlist with and without physical cells, DEF, SPEF and interface Liberty at the slow, typical and fast corners, the mode SDCs), and `make signoff` runs both, the whole sign-off and the project's own checks (clock insertion and skew, electromigration, utilization, signal layers, scan chains and shift simulation, four-state check on the final netlist, scan enables, registers held in `mbist`, views read back with their corners' order, rebuffer chains) with their bad inputs.
 In r19, on eight threads, the stages to the routed chip took 63 minutes, the ECO stage (`make eco`, repair on the extracted wires and a second routing) 75 minutes, the last stage and the views 11 minutes, the sign-off 61 minutes (LVS and DRC the longest, the kit's extra DRC rules left out as a release of this size does, after one of their single-threaded parts ran for over three hours on r11) and the own checks 17 minutes.
